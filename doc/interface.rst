@@ -1,0 +1,713 @@
+Peafowl-SMBD interface
+======================
+
+Peafowl-SMBD is the server side of SMB Direct for one 200 Gb/s port. This
+manual gives every port, transfer format and register that is visible from
+outside the block, with the outcome wherever two requests can meet on one
+address or resource. The plan (doc/plan.rst) gives the internal structure.
+
+All multi-byte fields are little-endian. Byte ``i`` of a data bus is bits
+``8*i+7`` to ``8*i``. A field written as ``[a:b]`` is a bit range of the
+beat. Reserved fields are driven 0 on outputs and ignored on inputs.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     - south
+     -
+     - core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - south
+     - async
+     - core reset, active low, released through a synchronizer
+   * - ``hclk``
+     - in
+     - 1
+     - south
+     -
+     - AHB-Lite clock, 500 MHz, asynchronous to ``core_clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - south
+     - ``hclk``
+     - AHB-Lite reset, active low, synchronous
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - south
+     - ``core_clk``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - south
+     - ``core_clk``
+     - scan chain outputs
+   * - ``smb_req_valid``, ``smb_req_ready``, ``smb_req_last``
+     - in, out, in
+     - 1
+     - west
+     - ``core_clk``
+     - request handshake, ``last`` on the final beat of a request
+   * - ``smb_req_data``
+     - in
+     - 128
+     - west
+     - ``core_clk``
+     - request beats
+   * - ``stor_tvalid``, ``stor_tready``, ``stor_tlast``, ``stor_tuser``
+     - in, out, in, in
+     - 1
+     - west
+     - ``core_clk``
+     - storage stream handshake; ``tuser`` marks response-body beats
+   * - ``stor_tdata``, ``stor_tkeep``
+     - in
+     - 256, 32
+     - west
+     - ``core_clk``
+     - storage stream data and byte enables
+   * - ``host_cpl_valid``, ``host_cpl_ready``
+     - out, in
+     - 1
+     - west
+     - ``core_clk``
+     - host completion handshake
+   * - ``host_cpl_data``
+     - out
+     - 64
+     - west
+     - ``core_clk``
+     - host completion
+   * - ``xport_push_tvalid``, ``xport_push_tready``, ``xport_push_tlast``
+     - out, in, out
+     - 1
+     - notch, west face
+     - ``core_clk``
+     - push stream handshake, ``tlast`` on the final beat of a work request's data
+   * - ``xport_push_tdata``, ``xport_push_tkeep``
+     - out
+     - 256, 32
+     - notch, west face
+     - ``core_clk``
+     - push data and byte enables
+   * - ``xport_wr_valid``, ``xport_wr_last``, ``xport_wr_queue``
+     - out
+     - 1
+     - notch, floor
+     - ``core_clk``
+     - work-request beat strobe, second beat, queue number
+   * - ``xport_wr_data``
+     - out
+     - 128
+     - notch, floor
+     - ``core_clk``
+     - work-request beats
+   * - ``xport_wr_credit``
+     - in
+     - 2
+     - notch, floor
+     - ``core_clk``
+     - one-cycle pulse per freed queue entry, bit ``q`` for queue ``q``
+   * - ``xport_cpl_valid``, ``xport_cpl_ready``
+     - in, out
+     - 1
+     - notch, floor
+     - ``core_clk``
+     - transport completion handshake
+   * - ``xport_cpl_data``
+     - in
+     - 64
+     - notch, floor
+     - ``core_clk``
+     - transport completion
+   * - ``xport_hdr_valid``, ``xport_hdr_ready``
+     - in, out
+     - 1
+     - notch, floor
+     - ``core_clk``
+     - received-header handshake
+   * - ``xport_hdr_data``
+     - in
+     - 64
+     - notch, floor
+     - ``core_clk``
+     - received SMB Direct header fields
+   * - ``xport_idle``
+     - in
+     - 1
+     - notch, floor
+     - ``core_clk``
+     - the transport holds no work request or completion of this port
+   * - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``
+     - in
+     - 1
+     - south
+     - ``hclk``
+     - AHB-Lite slave select, direction, bus ready
+   * - ``ahb_haddr``, ``ahb_htrans``, ``ahb_hsize``
+     - in
+     - 12, 2, 3
+     - south
+     - ``hclk``
+     - AHB-Lite address and control
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - south
+     - ``hclk``
+     - AHB-Lite write data
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 1
+     - south
+     - ``hclk``
+     - AHB-Lite slave ready and response (1 is ERROR)
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - south
+     - ``hclk``
+     - AHB-Lite read data
+
+Every valid/ready and AXI4-Stream port transfers a beat in a cycle in which
+valid and ready are both 1. A source never withdraws or changes a beat that it
+has offered until it is taken. The block's ready outputs may rise and fall
+freely. Every input and output is registered inside the block next to its pins.
+
+Requests (``smb_req_*``)
+------------------------
+
+A request is one header beat followed by one beat for each buffer descriptor.
+``smb_req_last`` is 1 on the final beat, which is the header itself when there
+are no descriptors.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``[3:0]``
+     - kind
+     - 0 READ, 1 WRITE, 2 SEND, 3 POST; other codes are an error
+   * - ``[6:4]``
+     - descriptor count
+     - READ and WRITE take 1 to 4; SEND and POST take 0
+   * - ``[16:8]``
+     - connection
+     - 0 to 511
+   * - ``[47:32]``
+     - host tag
+     - returned in the completion
+   * - ``[79:64]``
+     - buffers posted
+     - POST only: receive buffers added for the connection
+   * - ``[102:96]``
+     - body length
+     - READ: bytes of the SMB2 READ response; SEND: bytes of the message; 0 to 96
+   * - ``[127:104]``
+     - remaining length
+     - SEND only: RemainingDataLength for the SMB Direct header
+
+.. list-table:: Descriptor beat (SMB2 buffer descriptor)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[63:0]``
+     - offset in the client's registered buffer
+   * - ``[95:64]``
+     - token
+   * - ``[127:96]``
+     - length in bytes
+
+A READ moves the sum of its descriptor lengths from storage into the client's
+buffers, in descriptor order. A WRITE moves the same sum from the client into
+host memory. A descriptor of length 0 moves nothing.
+
+A request is rejected when its kind is unknown, when a READ or WRITE has no
+descriptor or more than four, when a SEND or POST has descriptors, or when a
+body length is above 96. A rejected request takes no request id and changes no
+state. It is completed on ``host_cpl_*`` with status 1. All its beats are taken.
+The storage source still sends a rejected READ's and SEND's storage item, and
+the block drops that item whole.
+
+The host holds 256 request credits. A READ, WRITE or SEND, rejected or not,
+takes one when its header is sent and gets it back with its completion. POST
+takes none. Because every accepted READ, WRITE and SEND finds a free request id,
+``smb_req_ready`` never waits for an id, and a POST is never held behind one.
+
+A message longer than 96 bytes is sent as consecutive SENDs of at most 96
+bytes on one connection, each carrying the RemainingDataLength of the bytes
+that follow it. The host must issue them with no other READ or SEND of that
+connection between them. The block keeps a connection's messages in request
+order, so the fragments leave in order and adjacent.
+
+Storage stream (``stor_*``)
+---------------------------
+
+The storage source sends one item for each READ and each SEND, rejected ones
+included, in request order. WRITE and POST have no item. A READ's item is its
+payload followed by its response body. A SEND's item is its message body.
+
+- Payload beats have ``stor_tuser`` 0 and hold the payload bytes packed from
+  lane 0 with no gap. Only the payload's last beat may be partial, with
+  ``stor_tkeep`` set from lane 0 upward.
+- Body beats have ``stor_tuser`` 1 and start on a new beat, from lane 0. There
+  are ceil(body length / 32) of them, the last one partial where the length
+  requires.
+- ``stor_tlast`` is 1 on the item's last beat. An item of no bytes is one beat
+  with ``tkeep`` 0, ``tuser`` 1 and ``tlast`` 1.
+
+A descriptor boundary can fall inside a payload beat. The storage source does
+not pad there. The block cuts the payload into RDMA writes at every descriptor
+boundary and at every 4 KiB within a descriptor.
+
+``stor_tready`` falls while the payload ring is full, while no send slot is free
+at a body beat, and for one cycle when a staging bank is read in the cycle of
+its write.
+
+Host completions (``host_cpl_*``)
+---------------------------------
+
+One completion is given for each READ, WRITE and SEND. The order between
+requests is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``[15:0]``
+     - host tag
+     - from the request
+   * - ``[17:16]``
+     - kind
+     - 0 READ, 1 WRITE, 2 SEND; for a rejected request, the low two bits of its kind
+   * - ``[23:20]``
+     - status
+     - 0 done, 1 rejected request, 2 transport error, 3 connection closed
+   * - ``[31:24]``
+     - request id
+     - the id it held; 0 for a rejected request
+   * - ``[63:32]``
+     - bytes
+     - READ and WRITE: the sum of descriptor lengths; SEND: the body length
+
+A READ completes when the transport completes its send-with-invalidate, a SEND
+when the transport completes its send, and a WRITE when its last RDMA read is
+issued and no read slot holds it any longer. Its request id is free from the
+cycle after the completion is taken.
+
+Work requests (``xport_wr_*``)
+------------------------------
+
+A work request is two beats in consecutive cycles: beat 0 with
+``xport_wr_last`` 0, then beat 1 with ``xport_wr_last`` 1. ``xport_wr_queue``
+is the same on both beats. There is no ready. Each queue starts with 8 credits
+after reset, the block spends one for each work request on that queue, and the
+transport returns one by a one-cycle pulse on ``xport_wr_credit[q]`` when it
+frees an entry. The block never sends on a queue without a credit. At most one
+work request starts every two cycles.
+
+Queue 0 carries RDMA writes and sends, in the order in which their push data
+follows. Queue 1 carries RDMA reads only, so reads never wait behind a write
+or a response, and a response is never queued behind reads. The order between
+the two queues is free.
+
+.. list-table:: Beat 0
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``[3:0]``
+     - opcode
+     - 0 RDMA write, 1 send with invalidate, 2 send, 3 RDMA read
+   * - ``[4]``
+     - signalled
+     - 1 if the transport must return a completion
+   * - ``[15:8]``
+     - request id
+     - the owning request; 0 for a message that only grants credits
+   * - ``[21:16]``
+     - read slot
+     - RDMA read only
+   * - ``[47:24]``
+     - queue pair
+     - from the connection entry
+   * - ``[127:64]``
+     - remote offset
+     - RDMA write and read; 0 for a send
+
+.. list-table:: Beat 1
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``[31:0]``
+     - remote token
+     - RDMA write and read; for send with invalidate, the token to invalidate
+   * - ``[63:32]``
+     - length
+     - bytes moved or sent
+   * - ``[95:64]``
+     - request offset
+     - RDMA write and read: the segment's first byte within the request's data
+   * - ``[111:96]``
+     - host tag
+     - of the owning request
+
+RDMA writes and sends that only grant credits are unsignalled. Sends of a READ
+response or SEND, and RDMA reads, are signalled. A send with invalidate names
+the token of the READ's first descriptor. An RDMA read places its data in host
+memory at the request offset of the WRITE named by its host tag.
+
+Push data (``xport_push_*``)
+----------------------------
+
+Every RDMA write and send on queue 0 has push data, sent in the order of the
+work requests and never before the work request's first beat. ``tlast`` is 1
+on the final beat of each work request's data. ``tkeep`` marks the bytes that
+belong to it. A write that starts inside a storage beat has its leading lanes
+cleared in ``tkeep`` (null bytes in AXI4-Stream terms), and the beat that two
+writes share is sent once for each, with complementary ``tkeep``. Only the
+first and last beat of a work request can be partial.
+
+A send's first beat is the 24-byte SMB Direct data-transfer header
+([MS-SMBD] section 2.2.3). With a body, the header is padded to 32 bytes with
+zeros (``tkeep`` all ones) and the body follows from the next beat. Without a
+body, the beat has ``tkeep`` 0x00FFFFFF.
+
+.. list-table:: Data-transfer header
+   :header-rows: 1
+
+   * - bytes
+     - field
+     - value
+   * - 0 to 1
+     - CreditsRequested
+     - register CREDIT_TARGET
+   * - 2 to 3
+     - CreditsGranted
+     - the grant computed with the send credit (see below)
+   * - 4 to 5
+     - Flags
+     - 0
+   * - 6 to 7
+     - Reserved
+     - 0
+   * - 8 to 11
+     - RemainingDataLength
+     - SEND: from the request; otherwise 0
+   * - 12 to 15
+     - DataOffset
+     - 32 with a body, 0 without
+   * - 16 to 19
+     - DataLength
+     - body length
+   * - 20 to 23
+     - Padding
+     - 0
+
+Transport completions (``xport_cpl_*``)
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``[3:0]``
+     - status
+     - 0 success, any other value an error
+   * - ``[5:4]``
+     - kind
+     - 0 RDMA write (errors only), 1 send, 2 RDMA read
+   * - ``[13:6]``
+     - request id
+     -
+   * - ``[19:14]``
+     - read slot
+     - RDMA read only
+   * - ``[51:20]``
+     - bytes
+     - RDMA read: bytes placed; must equal the work request's length
+
+A completion is in flight, and taken, when its request id holds a request of
+the matching state: for a read, the slot holds a read of that request id; for
+a send, the request's response or message was sent and not yet completed; for
+a write error, the request is a READ whose response has not completed. Any
+other completion is dropped and counted in STALE_CPL. An error, or a read
+whose byte count differs, marks the request with status 2. A READ whose
+RDMA write failed still sends its response, and completes with status 2.
+
+``xport_cpl_ready`` is 1 whenever the block is out of reset, so completions
+never wait for host completions.
+
+Received headers (``xport_hdr_*``)
+----------------------------------
+
+The transport gives the fields of each data-transfer header that it receives
+on this port, one beat a message, after mapping its queue pair to a
+connection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[15:0]``
+     - CreditsRequested from the client
+   * - ``[31:16]``
+     - CreditsGranted by the client
+   * - ``[40:32]``
+     - connection
+   * - ``[41]``
+     - SMB_DIRECT_RESPONSE_REQUESTED flag
+
+Credit rules
+------------
+
+Each connection has an entry with these counts, all 16 bits and saturating at
+0 and 65,535:
+
+- send credits: granted by the client and not yet used by the server;
+- posted: receive buffers posted by the host and not yet consumed;
+- granted: credits granted to the client and not yet used by it;
+- requested: the client's last CreditsRequested.
+
+The grant that goes with a send is ``g = min(posted - granted,
+requested - granted)``, or 0 where either difference is not positive.
+
+- A received header adds CreditsGranted to send credits, takes 1 from posted
+  and from granted, and sets requested.
+- A POST adds its count to posted.
+- A send of a READ response or SEND leaves only with a send credit. It takes
+  one send credit and adds ``g`` to granted. A send that finds no send credit,
+  or finds sends already parked on its connection, is parked behind them.
+- Whenever an operation leaves a connection with a send credit and parked
+  sends, the first parked send is released in the same way. Releases continue
+  one by one while credit remains.
+- Whenever an operation leaves a connection with a send credit, ``g`` above 0
+  and no parked send, a header-only message grants ``g`` and takes one send
+  credit. A received header with the response-requested flag does so even with
+  ``g`` equal to 0.
+
+Operations on one connection take effect one at a time, in the order in which
+they are accepted at the credit unit. In one cycle the credit unit accepts at
+most one operation, by fixed priority: release-next, received header, AHB
+command, POST, send. The others wait. A send that enters while an earlier send
+of its connection is being released keeps its place behind it.
+
+A connection is closed after reset and after a CLOSE command. Operations on a
+closed connection change no count. A send on it completes to the host with
+status 3 and is never sent, and parked sends are completed the same way when
+the connection is closed. Received headers of a closed connection are dropped.
+
+Late change
+~~~~~~~~~~~
+
+In the ECO variant a send leaves only with two or more send credits, or with
+one send credit and ``g`` above 0. A header-only message that grants ``g`` above
+0 may take the last credit. A connection whose server and client both hold one
+credit moves again when the host posts a buffer.
+
+Registers (AHB-Lite)
+--------------------
+
+The slave answers 32-bit transfers (``ahb_hsize`` 2) to word-aligned
+addresses. Any other size, an unaligned address or an address outside the map
+ends with a two-cycle ERROR response. Writes to read-only registers are
+ignored. Registers marked core are held in the ``core_clk`` domain and reached
+through a handshake, which stretches the transfer by wait states. While the
+core is in reset, or sweeping the credit banks afterwards, a transfer to a core
+register ends with ERROR.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - domain
+     - reset
+     - contents
+   * - 0x000
+     - ID
+     - RO
+     - fabric
+     - 0x534D4244
+     - block identifier
+   * - 0x004
+     - STATUS
+     - RO
+     - fabric
+     - 0
+     - [0] core ports open, [1] command busy
+   * - 0x008
+     - CREDIT_TARGET
+     - RW
+     - core
+     - 255
+     - [15:0] CreditsRequested sent in every header
+   * - 0x00C
+     - CONN_SELECT
+     - RW
+     - fabric
+     - 0
+     - [8:0] connection for CONN_CMD
+   * - 0x010
+     - CONN_QP
+     - RW
+     - fabric
+     - 0
+     - [23:0] queue pair for OPEN
+   * - 0x014
+     - CONN_CREDITS
+     - RW
+     - fabric
+     - 0
+     - [15:0] send credits for OPEN, [31:16] requested for OPEN
+   * - 0x018
+     - CONN_CMD
+     - WO
+     - core
+     -
+     - 1 OPEN, 2 CLOSE, 3 READ; other values are ignored
+   * - 0x01C to 0x028
+     - CONN_ENTRY0 to 3
+     - RO
+     - fabric
+     - 0
+     - the 128-bit entry captured by READ, word 0 lowest
+   * - 0x02C
+     - STALE_CPL
+     - RO
+     - core
+     - 0
+     - completions dropped as not in flight
+   * - 0x030
+     - REJECTED
+     - RO
+     - core
+     - 0
+     - requests rejected
+   * - 0x034
+     - PUSH_BEATS
+     - RO
+     - core
+     - 0
+     - beats taken on ``xport_push_*``, wrapping
+
+OPEN writes the connection entry with the queue pair, the send credits and
+requested counts, posted and granted 0, no parked send, and marks it open.
+CLOSE marks it closed and cancels its parked sends. READ captures the entry.
+A CONN_CMD transfer ends when the command has passed the credit unit, so
+STATUS[1] reads 0 again by the next transfer. The captured entry layout is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[15:0]``
+     - send credits
+   * - ``[31:16]``
+     - posted
+   * - ``[47:32]``
+     - granted
+   * - ``[63:48]``
+     - requested
+   * - ``[87:64]``
+     - queue pair
+   * - ``[88]``
+     - open
+   * - ``[89]``
+     - parked sends present
+   * - ``[90]``
+     - release in flight
+   * - ``[98:91]``
+     - head parked request id
+   * - ``[106:99]``
+     - tail parked request id
+
+Resets
+------
+
+``core_rst_n`` is the reset of the whole port. It is asserted asynchronously
+and released through a two-stage synchronizer. The transport engine's
+interface logic for this port and the host's request and storage sources take
+the same reset. While the core is in reset, and after it until the credit
+banks are swept clear (256 cycles) and ``xport_idle`` is 1, every core input
+port holds its ready at 0 and every core output its valid at 0. The transport
+must discard, on this reset, every work request of the port and never deliver
+their completions, and holds ``xport_idle`` at 0 until it has. Queue credits
+restart at 8 each. A completion whose tag is not in flight is dropped and
+counted. Every connection is closed after a core reset.
+
+``hresetn`` resets the register file alone. It is used as a synchronous reset
+in ``hclk``, so an AHB transfer in the first cycle after its release is served.
+A fabric reset during a core-register transfer abandons it. The core side
+finishes the command it had taken, and the handshake between the domains
+starts again from its idle state on both sides, whichever domain was reset.
+Fabric registers return to their reset values, and core registers keep theirs.
+
+Contention
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - meeting requests
+     - outcome
+   * - credit entry
+     - received header, send, release, POST and AHB command on one connection in one cycle
+     - accepted one a cycle by the priority above; each sees the result of the ones before
+   * - credit bank
+     - two operations for one bank within two cycles
+     - the second waits one cycle while the first's write-back is pending
+   * - staging bank
+     - read and write of one bank in one cycle
+     - the read goes ahead; the write waits a cycle with ``stor_tready`` 0
+   * - request id
+     - completion taken and a new request in the next cycle
+     - the id can be taken again from the cycle after the completion
+   * - read slot
+     - read completion and a new read in one cycle
+     - the slot is free from the cycle after the completion
+   * - queue credit
+     - credit return and a work request in one cycle
+     - both count; the count never goes below 0
+   * - work-request queues
+     - work requests ready on both queues
+     - queue 1 and queue 0 alternate when both are ready
+   * - AHB
+     - core-register transfer while a core reset starts
+     - ERROR; the command may or may not have taken effect
