@@ -13,6 +13,10 @@
     "rtl/req_table.sv",
     "rtl/credit_unit.sv",
     "rtl/read_slots.sv",
+    "rtl/push_output.sv",
+    "rtl/push_segments.sv",
+    "rtl/push_staging.sv",
+    "rtl/push_order.sv",
     "rtl/push_path.sv",
     "rtl/wr_sched.sv",
     "rtl/cpl_unit.sv",
@@ -21,26 +25,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "tb_peafowl_smbd",
-    "files": ["model/smbd_model_pkg.sv", "tb/tb_peafowl_smbd.sv"],
+    "files": [
+      "model/smbd_model_pkg.sv",
+      "tb/tb_peafowl_smbd.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/smbd_model_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram7_64x256", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "push_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["[MS-SMBD] SMB2 Remote Direct Memory Access (RDMA) Transport Protocol"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "push_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "[MS-SMBD] SMB2 Remote Direct Memory Access (RDMA) Transport Protocol"
+    ]
+  }
 }

@@ -227,9 +227,9 @@ are no descriptors.
    * - ``[102:96]``
      - body length
      - READ: bytes of the SMB2 READ response; SEND: bytes of the message; 0 to 96
-   * - ``[127:104]``
+   * - ``[120:104]``
      - remaining length
-     - SEND only: RemainingDataLength for the SMB Direct header
+     - SEND only: RemainingDataLength for the SMB Direct header, at most 131,071
 
 .. list-table:: Descriptor beat (SMB2 buffer descriptor)
    :header-rows: 1
@@ -249,7 +249,8 @@ host memory. A descriptor of length 0 moves nothing.
 
 A request is rejected when its kind is unknown, when a READ or WRITE has no
 descriptor or more than four, when a SEND or POST has descriptors, or when a
-body length is above 96. A rejected request takes no request id and changes no
+body length is above 96, or when bits ``[127:121]`` of a SEND's header are not 0
+(a fragmented message is at most 128 KiB). A rejected request takes no request id and changes no
 state. It is completed on ``host_cpl_*`` with status 1. All its beats are taken.
 The storage source still sends a rejected READ's and SEND's storage item, and
 the block drops that item whole.
@@ -313,9 +314,6 @@ requests is free.
    * - ``[31:24]``
      - request id
      - the id it held; 0 for a rejected request
-   * - ``[63:32]``
-     - bytes
-     - READ and WRITE: the sum of descriptor lengths; SEND: the body length
 
 A READ completes when the transport completes its send-with-invalidate, a SEND
 when the transport completes its send, and a WRITE when its last RDMA read is
@@ -356,9 +354,9 @@ the two queues is free.
    * - ``[21:16]``
      - read slot
      - RDMA read only
-   * - ``[47:24]``
-     - queue pair
-     - from the connection entry
+   * - ``[32:24]``
+     - connection
+     - the transport maps it to the connection's queue pair
    * - ``[127:64]``
      - remote offset
      - RDMA write and read; 0 for a send
@@ -582,12 +580,6 @@ register ends with ERROR.
      - fabric
      - 0
      - [8:0] connection for CONN_CMD
-   * - 0x010
-     - CONN_QP
-     - RW
-     - fabric
-     - 0
-     - [23:0] queue pair for OPEN
    * - 0x014
      - CONN_CREDITS
      - RW
@@ -625,8 +617,7 @@ register ends with ERROR.
      - 0
      - beats taken on ``xport_push_*``, wrapping
 
-OPEN writes the connection entry with the queue pair, the send credits and
-requested counts, posted and granted 0, no parked send, and marks it open.
+OPEN writes the connection entry with the send credits and requested counts, posted and granted 0, no parked send, and marks it open.
 CLOSE marks it closed and cancels its parked sends. READ captures the entry.
 A CONN_CMD transfer ends when the command has passed the credit unit, so
 STATUS[1] reads 0 again by the next transfer. The captured entry layout is:
@@ -644,17 +635,15 @@ STATUS[1] reads 0 again by the next transfer. The captured entry layout is:
      - granted
    * - ``[63:48]``
      - requested
-   * - ``[87:64]``
-     - queue pair
-   * - ``[88]``
+   * - ``[64]``
      - open
-   * - ``[89]``
+   * - ``[65]``
      - parked sends present
-   * - ``[90]``
+   * - ``[66]``
      - release in flight
-   * - ``[98:91]``
+   * - ``[74:67]``
      - head parked request id
-   * - ``[106:99]``
+   * - ``[82:75]``
      - tail parked request id
 
 Resets

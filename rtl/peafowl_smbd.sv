@@ -93,6 +93,7 @@ module peafowl_smbd #(
   logic        slot_wr_ready;
   logic [7:0]  slot_wr_id;
   logic [4:0]  slot_wr_slot;
+  logic [6:0]  slot_wr_length;
   logic        link_wr_valid;
   logic [7:0]  link_wr_id;
   logic [7:0]  link_wr_link;
@@ -199,6 +200,7 @@ module peafowl_smbd #(
   logic [15:0] send_tag;
   logic [31:0] send_token;
   logic [4:0]  send_slot;
+  logic [6:0]  send_body_length;
   logic [15:0] send_grant;
 
   // credit unit: sends cancelled on a closed connection
@@ -361,6 +363,7 @@ module peafowl_smbd #(
     .slot_wr_ready      (slot_wr_ready),
     .slot_wr_id         (slot_wr_id),
     .slot_wr_slot       (slot_wr_slot),
+    .slot_wr_length     (slot_wr_length),
     .link_wr_valid      (link_wr_valid),
     .link_wr_id         (link_wr_id),
     .link_wr_link       (link_wr_link),
@@ -421,6 +424,7 @@ module peafowl_smbd #(
     .send_tag         (send_tag),
     .send_token       (send_token),
     .send_slot        (send_slot),
+    .send_body_length (send_body_length),
     .send_grant       (send_grant),
     .cancel_valid     (cancel_valid),
     .cancel_ready     (cancel_ready),
@@ -490,6 +494,7 @@ module peafowl_smbd #(
     .slot_wr_ready      (slot_wr_ready),
     .slot_wr_id         (slot_wr_id),
     .slot_wr_slot       (slot_wr_slot),
+    .slot_wr_length     (slot_wr_length),
     .wrseg_req_valid    (wrseg_req_valid),
     .wrseg_req_ready    (wrseg_req_ready),
     .wrseg_req_id       (wrseg_req_id),
@@ -560,6 +565,7 @@ module peafowl_smbd #(
     .send_tag         (send_tag),
     .send_token       (send_token),
     .send_slot        (send_slot),
+    .send_body_length (send_body_length),
     .send_grant       (send_grant),
     .rdwr_valid       (rdwr_valid),
     .rdwr_ready       (rdwr_ready),

@@ -34,7 +34,8 @@ package smbd_pkg;
   localparam int RT_CONN_LSB      = 18;
   localparam int RT_LINK_LSB      = 27;
   localparam int RT_SLOT_LSB      = 35;
-  localparam int RT_REMAINING_LSB = 40;
+  localparam int RT_LENGTH_LSB    = 40;
+  localparam int RT_REMAINING_LSB = 47;
 
   // credit entry, 128 bits
   localparam int CE_SEND_LSB      = 0;

@@ -1,0 +1,177 @@
+Peafowl-SMBD plan
+=================
+
+Peafowl-SMBD is the server side of SMB Direct over RoCEv2 for one 200 Gb/s
+port of a file-storage NIC. It keeps the credits of 512 connections, turns
+each SMB2 READ into RDMA writes pushed from staging followed by a
+send-with-invalidate response, and turns each SMB2 WRITE into RDMA reads
+whose completion releases the request to the host. It is one flat ASAP7
+block of about 50,000 cells and 16 SRAM macros at 1.0 GHz, in an L-shaped
+outline whose north-east notch holds the RDMA transport engine. The NIC
+carries two copies.
+
+Credit rules and the data-transfer header follow [MS-SMBD] (SMB2 Remote
+Direct Memory Access Transport Protocol), sections 2.2.3 and 3.1.5. The ports,
+formats and registers are specified in doc/interface.rst, and the contracts
+between units in doc/units.rst.
+
+Operation
+---------
+
+A request arrives on ``smb_req_*`` as a header beat and one beat for each
+16-byte buffer descriptor. READ, WRITE and SEND take one of 256 request ids.
+The host holds one credit for each id, so the request port never waits for an
+id and a POST, which takes none, is never held behind a request. Each id owns
+one row in each of the four descriptor banks, so all of a request's
+descriptors are read in one cycle.
+
+A READ's payload and then its response body arrive on ``stor_*`` in request
+order. Payload goes into a 12 KiB ring, packed, and each body into one of 32
+send slots of four beats. The descriptor unit cuts the READ into RDMA writes
+at every descriptor boundary and every 4 KiB. Once a write's last byte is
+staged, the scheduler issues it on queue 0 and the push path sends its beats
+on ``xport_push_*``. The response then passes the credit check and leaves on
+queue 0 as a send with invalidate, behind its writes. A WRITE's descriptors
+are cut into RDMA reads of at most 4 KiB. Each takes a read slot and goes out
+on queue 1, so reads never wait behind writes or responses. A WRITE is
+completed to the host when its final read has been issued and no slot holds
+it any longer.
+
+Every send passes once through the credit check in the credit unit. A send
+without credit is parked on its connection's list, whose links are kept in
+the request table, and holds only its send slot. Grants, posts and releases
+all start a check, so a post that makes a grant possible also frees a parked
+send. A header-only message grants credits to a client that asked for them
+when nothing is queued.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - core clock
+     - 200 Gb/s over 256 bits is 781 MHz; 28% for headers, grants and
+       interleaved reads
+     - 1.0 GHz
+   * - push share
+     - 200 / 256 of the beats at 1.0 GHz
+     - 78%
+   * - read slots
+     - 200 Gb/s over a 5 us round trip is 125 KB in flight, 30.5 reads of
+       4 KiB; 32 slots carry 210 Gb/s
+     - 32 (16 to 48)
+   * - credit banks
+     - 512 connections of a 128-bit entry, bank by connection bit 0
+     - 2 x 256x128
+   * - descriptor banks
+     - 256 ids of four descriptors, bank by descriptor index
+     - 4 x 256x128
+   * - request table
+     - 256 ids of a 64-bit entry, bank by id bit 0
+     - 2 x 128x64, two-port
+   * - staging
+     - 8 banks of 64 beats of 32 bytes: a 384-beat ring (12 KiB) and 32 send
+       slots of four beats (a 32-byte header beat and 96 bytes of body)
+     - 8 x 64x256
+   * - grant to work request
+     - header register 1, C0 to C3 4, request-table read 2, scheduler pick
+       and format 1, output register 1
+     - 9 of 12 cycles
+   * - work requests
+     - one every two cycles on a 128-bit port, against about 0.2 a cycle
+       needed at 4 KiB
+     - 0.5 a cycle
+
+The largest READ response that SMB2 sends without data is 80 bytes (64-byte
+header and 16-byte body), within the 96-byte body of a slot. A host message
+longer than 96 bytes is sent as consecutive SENDs that carry
+RemainingDataLength, in order and adjacent on their connection. A fragmented
+message is limited to 128 KiB, so that the remaining length fits the request
+table's 17 bits.
+
+Credit pipeline
+---------------
+
+The two credit banks are single-port. Connection ``c`` is in bank ``c[0]``,
+row ``c[8:1]``. C0 accepts one operation a cycle and issues the bank read, C1
+is the SRAM access, C2 registers the bank data, and C3 takes the entry from
+the bank or forwards it, updates it and decides. C3 is the one-cycle loop:
+forwarding from the last three C3 results and the bank's write-back buffer, a
+16-bit decrement, a zero test and the grant, computed side by side so that the
+late rule adds one gate level to the release condition. A write-back waits in
+a one-entry buffer and retires in a cycle in which its bank is not read. C0
+issues no read to a bank whose buffer is full, so a bank takes at most one
+operation every two cycles, against about 0.3 operations a cycle at 512-byte
+I/O.
+
+A release reads the head's link from the request table two cycles after C3.
+A send that arrives during the release is appended behind the tail. A parked
+send's link is set to its own id, which means none. When the release-next
+operation carries an empty link but the tail is another send, the link was
+written after it was read, and release-next reads it again before the head
+moves. The Murphi models of doc/models.rst check this pipeline and the
+message rules.
+
+Memories
+--------
+
+The kit's ``fakeram7_64x256`` ships no simulation model and
+``fakeregfile_128x64``'s has the wrong ports, so the project writes models for
+all three macros in ``macros/``. Each macro has a typical-corner Liberty view
+only, so timing through macros carries a 10% derate and every figure that
+rests on them is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 1.0 ns
+     - everything except the register file
+   * - ``hclk``
+     - 2.0 ns, asynchronous
+     - AHB-Lite register file
+
+``core_rst_n`` is asserted asynchronously and released through
+``reset_sync``. It is the reset of the whole port: the transport engine's
+interface logic and the host's sources take it too. The transport also drops
+the port's outstanding work requests on it and raises ``xport_idle`` only when
+none is left, so a read completion from before the reset can never match a
+slot reused after it. The core ports stay closed until the credit banks are
+swept clear and ``xport_idle`` is seen. ``hresetn`` is already released in
+step with ``hclk`` and is used directly as a synchronous reset, so a transfer
+in the first cycle after it is served. The four-phase handshake between the
+domains recovers from a reset of either side alone.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
+clocks run at 5.0 ns. There are 16 scan chains within 1% of each other,
+stitched by location, and ``hclk`` flops join a chain behind a lockup latch.
+
+Floorplan
+---------
+
+The outline is an L whose bounding box is 3:2 wide, with its north-east
+quarter cut away for the transport engine. Signals stay on M1 to M7. The
+macros take 21,437 um2 (six 256x128 at 1,404 um2, eight 64x256 at 1,556 um2
+and two 128x64 at 281 um2). With about 9,200 um2 of standard cells at 53%
+utilization, the L's area is 57,900 um2, three quarters of a 340 by 227 um
+box. The outline is fixed from the measured area at RTL freeze. The
+placement, macro, pin and power-grid design is in doc/floorplan.rst.
+
+Late change
+-----------
+
+After sign-off the last send credit may go only to a message that grants
+credits. The change lands in the credit unit's release condition: a send then
+leaves with two or more credits, or with one credit and a grant above zero.
+Because posts already start a release check, a connection with both sides at
+one credit moves again as soon as a buffer is posted.

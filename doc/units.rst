@@ -1,0 +1,251 @@
+Peafowl-SMBD units
+==================
+
+The block is built of nine units, instantiated in ``rtl/peafowl_smbd.sv``,
+which also declares every signal between them. This manual gives the contract
+of each of those signals. The ports of the block are in doc/interface.rst.
+
+Conventions
+-----------
+
+Every unit runs on ``core_clk`` except the fabric half of ``ahb_regs``. ``rst_n``
+is the core reset after ``reset_sync``, and every flop outside ``reset_sync``
+resets synchronously on it. ``core_open`` is 0 in reset, while the credit banks
+are swept and until ``xport_idle`` has been seen at 1 after the sweep, then 1
+until the next reset. A unit that owns a block port holds that port's ready and
+valid outputs at 0 while ``core_open`` is 0.
+
+A stream named ``x_valid``/``x_ready`` transfers in a cycle in which both are 1.
+``x_valid`` never depends combinationally on ``x_ready``, and the payload stays
+stable while ``x_valid`` is 1 and ``x_ready`` is 0. A signal with ``_valid`` and
+no ``_ready`` is a one-cycle strobe that the receiver always takes.
+
+Every block port is registered next to its pins: inputs are taken into a
+register (or a two-entry skid buffer for a valid/ready input) before any logic,
+and outputs leave from a register.
+
+Request table (``req_table``)
+-----------------------------
+
+Two ``sram_2p_128x64`` banks hold one 64-bit entry for each request id, in bank
+``id[0]``, row ``id[7:1]``.
+
+.. list-table:: Entry
+   :header-rows: 1
+
+   * - bits
+     - field
+     - written by
+   * - ``[15:0]``
+     - host tag
+     - ``entry_wr``
+   * - ``[17:16]``
+     - kind
+     - ``entry_wr``
+   * - ``[26:18]``
+     - connection
+     - ``entry_wr``
+   * - ``[34:27]``
+     - link, the next parked send; equal to the entry's own id for none
+     - ``entry_wr`` (own id), ``link_wr``
+   * - ``[39:35]``
+     - send slot
+     - ``slot_wr``
+   * - ``[46:40]``
+     - body length in bytes
+     - ``slot_wr``
+   * - ``[63:47]``
+     - remaining length
+     - ``entry_wr``
+
+- ``id_free_valid``, ``id_free``: a free id is offered whenever one exists.
+  ``id_take`` (a strobe, only while ``id_free_valid``) removes it. After reset
+  all 256 ids are free.
+- ``id_release_valid``, ``id_release``: a strobe that returns an id.
+- ``entry_wr``: writes tag, kind, connection and remaining length, and sets the
+  link to the entry's own id.
+- ``slot_wr``: writes the slot and body length fields only.
+- ``link_wr``: a strobe that writes the link field only. It is never refused
+  and goes ahead of the other writes.
+- ``rel_rd``: a strobe. ``rel_rd_data`` holds the entry two cycles later. It
+  goes ahead of the other reads.
+- ``item_rd``, ``cpl_rd``: read requests. Each returns the entry with a
+  ``_data_valid`` strobe, in request order.
+- A read issued in cycle ``t`` returns the entry as left by every write taken in
+  cycle ``t-1`` or earlier. A read of a row in the cycle of its write returns the
+  old contents.
+
+Descriptor unit (``desc_unit``)
+-------------------------------
+
+Four ``sram_sp_256x128`` banks hold descriptor ``k`` of request id ``i`` in bank
+``k``, row ``i``. A descriptor is 128 bits as on ``smb_req_*``.
+
+- ``desc_wr``: writes all four descriptors of a request in one cycle,
+  descriptor ``k`` in ``desc_wr_data[128k+127:128k]``. Descriptors that the
+  request does not have are written with length 0.
+- ``write_req``: a WRITE to be cut into RDMA reads, taken into a queue.
+- ``rdseg``: the RDMA reads, in request order and, within a request, in
+  descriptor order. A descriptor is cut at every 4 KiB of its length: 4,096
+  bytes, and so on, and the rest. A descriptor of length 0 gives nothing.
+  ``rdseg_offset`` is the descriptor's offset plus the bytes before the segment
+  in that descriptor, ``rdseg_req_offset`` the bytes before it in the request,
+  and ``rdseg_last`` marks the request's final segment. A request whose
+  descriptors are all empty gives one segment of length 0 with ``rdseg_last``.
+- ``wrseg_req``: the push path names the READ whose RDMA writes it needs next.
+  ``wrseg`` then gives its segments, cut by the same rule, with ``wrseg_last``
+  on the final one. A new ``wrseg_req`` is taken only after the final segment of
+  the previous one.
+- ``tok_rd``: a strobe. ``tok_rd_token`` holds the token of descriptor 0 of
+  ``tok_rd_id`` two cycles later. It goes ahead of every other access to bank 0.
+
+Ingress (``req_ingress``)
+-------------------------
+
+It owns ``smb_req_*``, checks each request (doc/interface.rst, section
+Requests) and passes it on.
+
+- READ and WRITE: takes an id, ``entry_wr``, ``desc_wr``, and ``req_alloc``
+  strobe to the completion unit. A WRITE then goes to ``write_req``; a READ to
+  ``order`` with ``order_drop`` 0.
+- SEND: takes an id, ``entry_wr``, ``req_alloc``, then ``order``.
+- POST: ``post`` with the connection and count. It takes no id.
+- A rejected request: ``reject`` to the completion unit, and for a READ or SEND
+  ``order`` with ``order_drop`` 1, so that its storage item is dropped.
+- ``rejected_count`` counts rejected requests.
+
+Each request's entry and descriptors are written before its ``order`` or
+``write_req`` transfer, so that a later read finds them.
+
+Credit unit (``credit_unit``)
+-----------------------------
+
+It owns ``xport_hdr_*`` and ``xport_idle``, holds the two ``sram_sp_256x128``
+credit banks (connection ``c`` in bank ``c[0]``, row ``c[8:1]``), applies the
+credit rules of doc/interface.rst, and sweeps both banks to zero after reset
+(256 cycles) before ``core_open`` rises.
+
+Its pipeline: C0 picks one operation by priority (release-next, received
+header, AHB command, POST, send) and reads the bank; C1 is the SRAM access; C2
+registers the bank data; C3 takes the entry from the bank or forwards it from
+the last three C3 results or the bank's write-back buffer, updates it, decides
+grant, park and release, and registers the result into the bank's one-entry
+write-back buffer. A buffer retires in a cycle in which its bank is not read,
+and C0 issues no read to a bank whose buffer is full.
+
+- ``sendop``: a staged READ response or SEND, ready to go.
+- ``post``, ``cmd``: from ingress and from the register file. ``cmd_done`` is a
+  strobe when the command has passed C3, with ``cmd_entry`` holding the entry
+  after it.
+- Parking: a parked send's link is written to its own id through ``link_wr``,
+  and appending Y behind tail T writes T's link to Y.
+- Release: C3 consumes a credit for the head, marks a release in flight and
+  strobes ``rel_rd`` and ``tok_rd`` for the head's id. Two cycles later the send
+  leaves on ``send`` (``send_kind``, ``send_tag``, ``send_slot`` and
+  ``send_body_length`` from the entry, ``send_token`` from the descriptor
+  bank, ``send_grant`` from C3) and a release-next operation carrying the link
+  enters C0. Release-next moves the head, or, when the link is the released id
+  itself but the tail is another send, reads the link again. A send that arrives
+  during a release is appended behind the tail.
+- Header-only messages leave on ``send`` with ``send_header_only`` 1, request
+  id 0 and no lookup.
+- On a closed connection a send, or each parked send, leaves on ``cancel``
+  instead, with its slot, and takes no credit.
+- Releases wait in a queue before ``send`` and ``cancel``. C3 starts no release
+  while that queue has fewer than four free places.
+
+Read slots (``read_slots``)
+---------------------------
+
+``READ_SLOTS`` flop slots (16 to 48, planned 32), each holding one RDMA read
+from when it is cut until its completion.
+
+- ``rdseg``: taken into the lowest free slot, which becomes pending.
+- ``rdwr``: pending slots are offered in the order in which they were filled.
+  The transfer is the issue of the work request; the slot becomes issued.
+- ``rdcpl``: a strobe from the completion unit. It matches when the slot is
+  issued and holds that request id. A match frees the slot; an error or a
+  byte count that differs from the slot's length marks the request failed. A
+  completion that does not match gives a ``rdcpl_stale`` strobe.
+- ``write_done``: a WRITE is done when its final segment has been issued and no
+  slot holds it any longer. ``write_done_error`` is 1 when any of its reads
+  failed.
+
+Push path (``push_path``)
+-------------------------
+
+It owns ``stor_*`` and ``xport_push_*`` and the eight ``sram_sp_64x256``
+staging banks. Staging beat ``b`` (0 to 511) is in bank ``b[2:0]``, row
+``b[8:3]``. Beats 0 to 383 are the payload ring; send slot ``s`` is beats
+``384+4s`` to ``387+4s``. A bank does one read or one write in a cycle, and
+the read wins.
+
+- ``order``: one entry for each READ and SEND in request order, kept in a
+  256-entry queue. ``order_drop`` 1 drops the next storage item whole.
+- ``item_rd``: the entry of the item's request id, for kind, connection, tag
+  and remaining length.
+- ``wrseg_req``, ``wrseg``: a READ's segments. Payload bytes are written
+  packed into the ring. When a segment's last byte is staged it is offered on
+  ``wseg`` with ``wseg_ring_beat`` and ``wseg_lane`` at its first byte. A
+  segment of length 0 is not offered.
+- Body beats go to the lowest free send slot, from its second beat; the first
+  beat is written with the data-transfer header's fixed fields
+  (RemainingDataLength, DataOffset, DataLength). After the body, ``slot_wr``
+  records the slot and length, and once every ``wseg`` of the item has been
+  taken, ``sendop`` passes the send to the credit unit.
+- ``pcmd``: push commands in queue-0 work-request order. Kind 0 is an RDMA
+  write (``pcmd_ring_beat``, ``pcmd_lane``, ``pcmd_length``), kind 1 a send with
+  a body (``pcmd_slot``, ``pcmd_grant``), kind 2 a header-only message
+  (``pcmd_grant``). The header takes CreditsRequested from ``credit_target``
+  and CreditsGranted from ``pcmd_grant``. Ring beats are free once pushed,
+  except a beat shared with the next segment; a slot is free once pushed.
+- ``slot_free``: a strobe that frees a cancelled send's slot.
+- ``push_beats`` counts beats taken on ``xport_push_*``.
+
+Scheduler (``wr_sched``)
+------------------------
+
+It owns ``xport_wr_*`` and the two queue-credit counters (8 each after reset).
+It starts at most one work request every two cycles, and only when the queue
+has a credit and, for queue 0, ``pcmd`` can be taken.
+
+- Queue 1: ``rdwr``. Queue 0: ``send`` goes ahead of ``wseg``. Queues 0 and 1
+  alternate when both can go.
+- The ``wseg``, ``send`` or ``rdwr`` transfer happens in the cycle the work
+  request starts, never earlier. Beat 0 and beat 1 follow in the next two
+  cycles from registers. For queue 0 the matching ``pcmd`` is pushed in the
+  same cycle.
+- ``sent`` is a strobe for each signalled send (not header-only).
+- Send length on beat 1: 32 plus the body length with a body, 24 without.
+
+Completion unit (``cpl_unit``)
+------------------------------
+
+It owns ``xport_cpl_*`` and ``host_cpl_*``, keeps for each request id whether
+it holds a READ whose response has not completed, whether a signalled send is
+outstanding, and whether it failed, and merges host completions.
+
+- Transport completions: reads go to ``rdcpl``; sends complete the request
+  when a send is outstanding for that id; write errors mark a live READ failed.
+  Anything else is stale. ``stale_count`` counts stale completions.
+- Host completions: ``write_done``, completed sends, ``cancel`` (status 3,
+  and a ``slot_free`` strobe), and ``reject`` (status 1, no id). The first
+  three read the entry through ``cpl_rd`` for tag and kind.
+- After each host completion of an id is taken, ``id_release`` returns the id.
+
+Register file (``ahb_regs``)
+----------------------------
+
+It owns the AHB-Lite port in ``hclk`` and the register map of
+doc/interface.rst. Core registers are reached through a four-phase request and
+acknowledge handshake, each direction through ``sync_2ff``, with the address,
+data and command held stable while the request is up, and the read data held
+while the acknowledge is up. The fabric side waits for both to be low before
+it raises a new request, so either side's reset alone lets the handshake start
+again. A core-register transfer ends with ERROR when the synchronized
+``core_open`` is 0, and also when it falls while the transfer waits.
+
+- Core side: ``credit_target`` (CREDIT_TARGET, 255 after reset), ``cmd``
+  (CONN_CMD, with CONN_SELECT and CONN_CREDITS, which are fabric registers held
+  stable during the transfer), and the counters ``stale_count``,
+  ``rejected_count`` and ``push_beats``.
