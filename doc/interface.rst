@@ -248,7 +248,8 @@ buffers, in descriptor order. A WRITE moves the same sum from the client into
 host memory. A descriptor of length 0 moves nothing.
 
 A request is rejected when its kind is unknown, when a READ or WRITE has no
-descriptor or more than four, when a SEND or POST has descriptors, or when a
+descriptor or more than four, when the beats sent differ from its descriptor
+count, when a SEND or POST has descriptors, or when a
 body length is above 96, or when bits ``[127:121]`` of a SEND's header are not 0
 (a fragmented message is at most 128 KiB). A rejected request takes no request id and changes no
 state. It is completed on ``host_cpl_*`` with status 1. All its beats are taken.

@@ -99,14 +99,17 @@ Credit pipeline
 The two credit banks are single-port. Connection ``c`` is in bank ``c[0]``,
 row ``c[8:1]``. C0 accepts one operation a cycle and issues the bank read, C1
 is the SRAM access, C2 registers the bank data, and C3 takes the entry from
-the bank or forwards it, updates it and decides. C3 is the one-cycle loop:
-forwarding from the last three C3 results and the bank's write-back buffer, a
+the bank or forwards it, updates it and decides. C3 is the one-cycle loop: a
 16-bit decrement, a zero test and the grant, computed side by side so that the
-late rule adds one gate level to the release condition. A write-back waits in
-a one-entry buffer and retires in a cycle in which its bank is not read. C0
-issues no read to a bank whose buffer is full, so a bank takes at most one
-operation every two cycles, against about 0.3 operations a cycle at 512-byte
-I/O.
+late rule adds one gate level to the release condition. C0 issues no read to a
+bank in the cycle after it read it, so a bank takes at most one operation every
+two cycles, against about 0.3 operations a cycle at 512-byte I/O. Every
+write-back then retires in the cycle after C3, in which its bank is not read,
+and the newest C3 result can never belong to the row being read. Every result
+produced since a row was read is therefore one of the two C3 results before
+it, which are forwarded into the entry in C2, so the loop starts from a
+register. The plan's wider forwarding (the last three results and a pending
+write-back) is not needed under this stall.
 
 A release reads the head's link from the request table two cycles after C3.
 A send that arrives during the release is appended behind the tail. A parked

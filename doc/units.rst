@@ -84,7 +84,9 @@ Four ``sram_sp_256x128`` banks hold descriptor ``k`` of request id ``i`` in bank
 - ``desc_wr``: writes all four descriptors of a request in one cycle,
   descriptor ``k`` in ``desc_wr_data[128k+127:128k]``. Descriptors that the
   request does not have are written with length 0.
-- ``write_req``: a WRITE to be cut into RDMA reads, taken into a queue.
+- ``write_req``: a WRITE to be cut into RDMA reads, taken into a 16-entry
+  queue. While it is full, because WRITEs wait for read slots, the request port
+  waits too. WRITEs need no credit, so the queue always drains.
 - ``rdseg``: the RDMA reads, in request order and, within a request, in
   descriptor order. A descriptor is cut at every 4 KiB of its length: 4,096
   bytes, and so on, and the rest. A descriptor of length 0 gives nothing.
@@ -127,11 +129,13 @@ credit rules of doc/interface.rst, and sweeps both banks to zero after reset
 
 Its pipeline: C0 picks one operation by priority (release-next, received
 header, AHB command, POST, send) and reads the bank; C1 is the SRAM access; C2
-registers the bank data; C3 takes the entry from the bank or forwards it from
-the last three C3 results or the bank's write-back buffer, updates it, decides
-grant, park and release, and registers the result into the bank's one-entry
-write-back buffer. A buffer retires in a cycle in which its bank is not read,
-and C0 issues no read to a bank whose buffer is full.
+registers the bank data; C3 updates the entry, decides grant, park and
+release, and registers the result, which is also the bank's write-back. C0
+issues no read to a bank in the cycle after it read that bank, nor while its
+write-back is pending, so a bank takes at most one operation every two
+cycles and a write-back always retires in the next cycle. The newest C3 result
+can then never belong to the row being read, and the entry is forwarded in C2
+from the two results before it, so the C3 loop starts from a register.
 
 - ``sendop``: a staged READ response or SEND, ready to go.
 - ``post``, ``cmd``: from ingress and from the register file. ``cmd_done`` is a
@@ -151,8 +155,11 @@ and C0 issues no read to a bank whose buffer is full.
   id 0 and no lookup.
 - On a closed connection a send, or each parked send, leaves on ``cancel``
   instead, with its slot, and takes no credit.
-- Releases wait in a queue before ``send`` and ``cancel``. C3 starts no release
-  while that queue has fewer than four free places.
+- Releases wait in a four-entry queue before ``send`` and ``cancel``. Every
+  operation but release-next reserves a place in it at C0 and gives the place
+  back when it ends with no output, or passes it to its release-next, so a
+  release decided at C3 always has room. Release-next enters C0 when its send,
+  cancel or re-read leaves the queue.
 
 Read slots (``read_slots``)
 ---------------------------
@@ -168,7 +175,9 @@ from when it is cut until its completion.
   byte count that differs from the slot's length marks the request failed. A
   completion that does not match gives a ``rdcpl_stale`` strobe.
 - ``write_done``: a WRITE is done when its final segment has been issued and no
-  slot holds it any longer. ``write_done_error`` is 1 when any of its reads
+  slot holds it any longer. The slot of the completion that finishes it stays
+  held until ``write_done`` is taken, so the completion backlog never exceeds
+  the slot count. ``write_done_error`` is 1 when any of its reads
   failed.
 
 Push path (``push_path``)
@@ -210,7 +219,8 @@ It starts at most one work request every two cycles, and only when the queue
 has a credit and, for queue 0, ``pcmd`` can be taken.
 
 - Queue 1: ``rdwr``. Queue 0: ``send`` goes ahead of ``wseg``. Queues 0 and 1
-  alternate when both can go.
+  alternate when both can go. Once a queue-0 work request is offered to
+  ``pcmd``, the scheduler keeps it until ``pcmd`` takes it.
 - The ``wseg``, ``send`` or ``rdwr`` transfer happens in the cycle the work
   request starts, never earlier. Beat 0 and beat 1 follow in the next two
   cycles from registers. For queue 0 the matching ``pcmd`` is pushed in the
