@@ -228,7 +228,7 @@ equivalent.
 After the first global placement the flops are cut into 16 chains by
 location. Flops sorted by x form one band for each chain, and each chain runs
 up the west half of its band and down the east half, so that both of its ends
-lie near the scan pins on the south edge. The 248 ``hclk`` flops lead chain 0,
+lie near the scan pins on the south edge. The 248 ``hclk`` flops come first in chain 0,
 followed by a lockup latch (``DLLx1``, transparent while ``hclk`` is low) and
 then ``core_clk`` flops. No chain ends on the first stage of a synchronizer.
 ``scan_en`` reaches the flops through the buffer tree that timing repair

@@ -1,0 +1,32 @@
+set_thread_count $::env(THREADS)
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(START_DB)
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# first global placement, which the chains are stitched from
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+source $::env(FLOW_DIR)/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+
+# repair: slew, capacitance and fan-out (scan_en gets its buffer tree here), then setup
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/reports.tcl
+
+write_db $::env(STAGE_DIR)/$::env(DESIGN).odb
+write_def $::env(STAGE_DIR)/$::env(DESIGN).def
+write_verilog $::env(STAGE_DIR)/$::env(DESIGN).v
+
+# congestion of a trial global route, after the database is saved without it
+global_route -allow_congestion -verbose -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
