@@ -4,7 +4,7 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export THREADS = 8
 
 # synthesis
-export READ_SLOTS = 32
+export READ_SLOTS = 16
 export LIB_CORNER = SS
 export VT_FLAVOURS = R L SL
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDF* DHL* DLL*

@@ -1,5 +1,5 @@
 module peafowl_smbd #(
-  parameter int READ_SLOTS = 32
+  parameter int READ_SLOTS = 16
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
