@@ -71,3 +71,9 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# model checking, outside continuous integration
+-include model/model.mk
+
+# the project's own checks beside sign-off
+-include tools/checks.mk
