@@ -250,8 +250,10 @@ host memory. A descriptor of length 0 moves nothing.
 A request is rejected when its kind is unknown, when a READ or WRITE has no
 descriptor or more than four, when the beats sent differ from its descriptor
 count, when a SEND or POST has descriptors, or when a
-body length is above 96, or when bits ``[127:121]`` of a SEND's header are not 0
-(a fragmented message is at most 128 KiB). A rejected request takes no request id and changes no
+body length is above 96, when bits ``[127:121]`` of a SEND's header are not 0,
+when a SEND's body length and remaining length add up to more than 131,072
+(the smallest fragmented size that a client may negotiate), or when a READ's or
+WRITE's descriptor lengths add up to 2^32 bytes or more. A rejected request takes no request id and changes no
 state. It is completed on ``host_cpl_*`` with status 1. All its beats are taken.
 The storage source still sends a rejected READ's and SEND's storage item, and
 the block drops that item whole.
@@ -306,9 +308,9 @@ requests is free.
    * - ``[15:0]``
      - host tag
      - from the request
-   * - ``[17:16]``
+   * - ``[19:16]``
      - kind
-     - 0 READ, 1 WRITE, 2 SEND; for a rejected request, the low two bits of its kind
+     - 0 READ, 1 WRITE, 2 SEND; for a rejected request, the kind code it carried
    * - ``[23:20]``
      - status
      - 0 done, 1 rejected request, 2 transport error, 3 connection closed
@@ -447,7 +449,7 @@ Transport completions (``xport_cpl_*``)
      - 0 success, any other value an error
    * - ``[5:4]``
      - kind
-     - 0 RDMA write (errors only), 1 send, 2 RDMA read
+     - 1 send, 2 RDMA read
    * - ``[13:6]``
      - request id
      -
@@ -458,16 +460,22 @@ Transport completions (``xport_cpl_*``)
      - bytes
      - RDMA read: bytes placed; must equal the work request's length
 
-A completion is in flight, and taken, when its request id holds a request of
-the matching state: for a read, the slot holds a read of that request id; for
-a send, the request's response or message was sent and not yet completed; for
-a write error, the request is a READ whose response has not completed. Any
-other completion is dropped and counted in STALE_CPL. An error, or a read
-whose byte count differs, marks the request with status 2. A READ whose
-RDMA write failed still sends its response, and completes with status 2.
+The transport returns a completion for every signalled work request and for
+no other. An error of an unsignalled RDMA write or header-only send is not
+reported by itself: as on any reliable connection, the queue pair then fails,
+and the next signalled work request of the connection (the READ's send with
+invalidate, behind its writes on queue 0) completes with an error.
 
-``xport_cpl_ready`` is 1 whenever the block is out of reset, so completions
-never wait for host completions.
+A completion is in flight, and taken, when its request id holds a request of
+the matching state: for a read, the slot holds an issued read of that request
+id; for a send, the request's response or message was sent and not yet
+completed. Any other completion, kind 0 and 3 included, is dropped and counted
+in STALE_CPL. An error, or a read whose byte count differs, completes the
+request with status 2. A WRITE with a failed read completes once all its reads
+have completed.
+
+``xport_cpl_ready`` is 1 whenever the core ports are open (see Resets), so
+completions never wait for host completions.
 
 Received headers (``xport_hdr_*``)
 ----------------------------------
@@ -517,6 +525,10 @@ requested - granted)``, or 0 where either difference is not positive.
   and no parked send, a header-only message grants ``g`` and takes one send
   credit. A received header with the response-requested flag does so even with
   ``g`` equal to 0.
+- No header-only message is sent between the fragments of a message: after a
+  SEND with a remaining length above 0 has left, and until the connection's
+  next send has left, the connection sends none. The next fragment carries the
+  grant.
 
 Operations on one connection take effect one at a time, in the order in which
 they are accepted at the credit unit. In one cycle the credit unit accepts at
@@ -618,8 +630,14 @@ register ends with ERROR.
      - 0
      - beats taken on ``xport_push_*``, wrapping
 
-OPEN writes the connection entry with the send credits and requested counts, posted and granted 0, no parked send, and marks it open.
-CLOSE marks it closed and cancels its parked sends. READ captures the entry.
+OPEN writes the connection entry with the send credits and requested counts,
+posted and granted 0, no parked send, and marks it open. OPEN on a connection
+that still has parked sends or a release in flight changes nothing, so
+software reads the entry after CLOSE and waits for bits 65 and 66 to be 0
+before it opens the connection again. CLOSE marks the connection closed and
+cancels its parked sends one by one from the head. When a release is in
+flight, the released send still leaves, and cancelling starts after it. READ
+captures the entry.
 A CONN_CMD transfer ends when the command has passed the credit unit, so
 STATUS[1] reads 0 again by the next transfer. The captured entry layout is:
 
@@ -646,6 +664,8 @@ STATUS[1] reads 0 again by the next transfer. The captured entry layout is:
      - head parked request id
    * - ``[82:75]``
      - tail parked request id
+   * - ``[83]``
+     - a SEND fragment with more to follow has left
 
 Resets
 ------
@@ -657,7 +677,8 @@ the same reset. While the core is in reset, and after it until the credit
 banks are swept clear (256 cycles) and ``xport_idle`` is 1, every core input
 port holds its ready at 0 and every core output its valid at 0. The transport
 must discard, on this reset, every work request of the port and never deliver
-their completions, and holds ``xport_idle`` at 0 until it has. Queue credits
+their completions or credit returns, and holds ``xport_idle`` at 0 until it
+has. The block ignores ``xport_wr_credit`` while its ports are closed. Queue credits
 restart at 8 each. A completion whose tag is not in flight is dropped and
 counted. Every connection is closed after a core reset.
 
@@ -681,8 +702,8 @@ Contention
      - received header, send, release, POST and AHB command on one connection in one cycle
      - accepted one a cycle by the priority above; each sees the result of the ones before
    * - credit bank
-     - two operations for one bank within two cycles
-     - the second waits one cycle while the first's write-back is pending
+     - an operation for a bank read in the cycle before, or with its write-back pending
+     - it waits; a bank takes at most one operation every two cycles
    * - staging bank
      - read and write of one bank in one cycle
      - the read goes ahead; the write waits a cycle with ``stor_tready`` 0

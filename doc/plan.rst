@@ -61,9 +61,10 @@ Sizes
      - 200 / 256 of the beats at 1.0 GHz
      - 78%
    * - read slots
-     - 200 Gb/s over a 5 us round trip is 125 KB in flight, 30.5 reads of
-       4 KiB; 32 slots carry 210 Gb/s
-     - 32 (16 to 48)
+     - set to bring the block nearest 50,000 cells (runs/read_slots.rst);
+       16 reads of 4 KiB over a 5 us round trip carry 105 Gb/s of WRITE data,
+       and 200 Gb/s would need 31
+     - 16 (16 to 48)
    * - credit banks
      - 512 connections of a 128-bit entry, bank by connection bit 0
      - 2 x 256x128
@@ -102,8 +103,8 @@ is the SRAM access, C2 registers the bank data, and C3 takes the entry from
 the bank or forwards it, updates it and decides. C3 is the one-cycle loop: a
 16-bit decrement, a zero test and the grant, computed side by side so that the
 late rule adds one gate level to the release condition. C0 issues no read to a
-bank in the cycle after it read it, so a bank takes at most one operation every
-two cycles, against about 0.3 operations a cycle at 512-byte I/O. Every
+bank in the cycle after it read it, nor while its write-back is pending, so a
+bank takes at most one operation every two cycles, against about 0.3 operations a cycle at 512-byte I/O. Every
 write-back then retires in the cycle after C3, in which its bank is not read,
 and the newest C3 result can never belong to the row being read. Every result
 produced since a row was read is therefore one of the two C3 results before
@@ -116,8 +117,10 @@ A send that arrives during the release is appended behind the tail. A parked
 send's link is set to its own id, which means none. When the release-next
 operation carries an empty link but the tail is another send, the link was
 written after it was read, and release-next reads it again before the head
-moves. The Murphi models of doc/models.rst check this pipeline and the
-message rules.
+moves. The Murphi models of doc/models.rst check the message rules and the
+pipeline as first planned, with a write-back buffer and forwarding at C3 from
+the last three results; the built pipeline's spacing and forwarding in C2 are
+covered by the testbench and the credit unit's assertions, not by a model.
 
 Memories
 --------

@@ -114,6 +114,7 @@ Requests) and passes it on.
 - POST: ``post`` with the connection and count. It takes no id.
 - A rejected request: ``reject`` to the completion unit, and for a READ or SEND
   ``order`` with ``order_drop`` 1, so that its storage item is dropped.
+  ``reject_kind`` carries the whole four-bit kind code.
 - ``rejected_count`` counts rejected requests.
 
 Each request's entry and descriptors are written before its ``order`` or
@@ -137,7 +138,15 @@ cycles and a write-back always retires in the next cycle. The newest C3 result
 can then never belong to the row being read, and the entry is forwarded in C2
 from the two results before it, so the C3 loop starts from a register.
 
-- ``sendop``: a staged READ response or SEND, ready to go.
+- ``sendop``: a staged READ response or SEND, ready to go. ``sendop_more`` is
+  1 for a SEND fragment with a remaining length above 0.
+- Fragments: the entry's fragment bit is set when a send with more to follow
+  leaves and cleared when the next send of the connection leaves. While it is
+  set, no header-only message is made. For a parked send, ``more`` comes from
+  the request-table lookup and takes effect at its release-next.
+- CLOSE with a release in flight only marks the connection closed; the
+  release-next of the released send then cancels from the link onward. OPEN on
+  an entry with parked sends or a release in flight changes nothing.
 - ``post``, ``cmd``: from ingress and from the register file. ``cmd_done`` is a
   strobe when the command has passed C3, with ``cmd_entry`` holding the entry
   after it.
@@ -236,8 +245,8 @@ it holds a READ whose response has not completed, whether a signalled send is
 outstanding, and whether it failed, and merges host completions.
 
 - Transport completions: reads go to ``rdcpl``; sends complete the request
-  when a send is outstanding for that id; write errors mark a live READ failed.
-  Anything else is stale. ``stale_count`` counts stale completions.
+  when a send is outstanding for that id. Anything else, kind 0 and 3
+  included, is stale. ``stale_count`` counts stale completions.
 - Host completions: ``write_done``, completed sends, ``cancel`` (status 3,
   and a ``slot_free`` strobe), and ``reject`` (status 1, no id). The first
   three read the entry through ``cpl_rd`` for tag and kind.
@@ -252,8 +261,14 @@ acknowledge handshake, each direction through ``sync_2ff``, with the address,
 data and command held stable while the request is up, and the read data held
 while the acknowledge is up. The fabric side waits for both to be low before
 it raises a new request, so either side's reset alone lets the handshake start
-again. A core-register transfer ends with ERROR when the synchronized
-``core_open`` is 0, and also when it falls while the transfer waits.
+again. The core side copies the command, address and data into its own
+registers when it takes a request, and echoes a one-bit transfer tag with its
+acknowledge, so an acknowledge of a command abandoned by a fabric reset is
+never taken for a later transfer's. The core side also returns a busy level
+through a synchronizer, and after a fabric reset the fabric side starts no
+core transfer until that level is low. A core-register transfer ends with
+ERROR when the synchronized ``core_open`` is 0, and also when it falls while
+the transfer waits.
 
 - Core side: ``credit_target`` (CREDIT_TARGET, 255 after reset), ``cmd``
   (CONN_CMD, with CONN_SELECT and CONN_CREDITS, which are fabric registers held

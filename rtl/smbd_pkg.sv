@@ -47,6 +47,7 @@ package smbd_pkg;
   localparam int CE_INFLIGHT_BIT  = 66;
   localparam int CE_HEAD_LSB      = 67;
   localparam int CE_TAIL_LSB      = 75;
+  localparam int CE_FRAGMENT_BIT  = 83;
 
   // staging: beats 0 to 383 are the payload ring, 384 to 511 the send slots
   localparam int RING_BEATS = 384;
