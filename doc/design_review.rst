@@ -1,0 +1,274 @@
+Peafowl-SMBD design review
+==========================
+
+The plan was reviewed three times by reviewers who had no part in it and
+worked concrete cases through it by hand. The first review (R) took the plan
+against the requirements before any design work. The second (S) took the
+plan again before the RTL. The third (F) took the specification as changed by
+the first two, with the units' contracts, floorplan and sizing, once the RTL
+existed. Each row is a failing case that held for the plan it was found in,
+and the fix that followed. Test names are runs of the top-level testbench
+(``+test=NAME``), described in doc/verification.rst.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Three sends parked on connection 7 and one grant of 3: only the first
+       is released and nothing looks at the connection again. Two grants one
+       cycle apart both see the same head, so one send leaves twice and the
+       next is lost. A new send with credit overtakes parked ones.
+     - high
+     - releases are credit operations of their own, one in flight per
+       connection; release-next re-enters C0 with the link; sends are appended
+       behind parked ones
+     - ``credits``; pipeline model
+   * - R2
+     - A READ response parked for credit at the read pointer of a single
+       staging buffer blocks every later READ's payload, and the storage
+       stream stops for every connection.
+     - high
+     - a payload ring read in work-request order and 32 send slots; a parked
+       send holds only its slot
+     - ``workload`` (one connection held at zero credits)
+   * - R3
+     - Operations on connections 0, 2, 4, 6 and 8 on consecutive cycles: the
+       bank's one write-back buffer cannot retire while the bank is read, and
+       an update is lost.
+     - high
+     - C0 reads a bank at most every other cycle and never while its
+       write-back is pending
+     - ``credits``; pipeline model (cex_read_behind_buffer)
+   * - R4
+     - Two sends on connection 6 two or three cycles apart: the first's
+       write-back retires after the second's read and before its C3, so both
+       leave on one credit.
+     - high
+     - every result produced since a row was read is forwarded into it
+     - ``credits``; pipeline model (cex_stale_forward)
+   * - R5
+     - Under the late rule, server and client at one credit and a post that
+       never re-checks parked sends: neither side moves.
+     - high
+     - posts start a release check in the frozen design
+     - message model (cex_post_unchecked); the late change's bench
+   * - R6
+     - 256 ids held by READs whose responses wait for credit: the next READ
+       blocks the request port and the POST behind it.
+     - high
+     - the host holds one credit per id; POST takes none
+     - ``outstanding``
+   * - R7
+     - WRITEs that share slots with a long round trip return their in-flight
+       count to zero between reads and are released after 4 KiB.
+     - medium
+     - a WRITE completes when its final read is issued and no slot holds it
+     - ``outstanding``
+   * - R8
+     - A core reset in the middle of a two-beat work request, queue credits
+       restarting full, and a completion for a reused slot tag.
+     - medium
+     - ``xport_wr_last`` frames work requests; the core reset is shared with
+       the transport's interface logic; stale completions are dropped and
+       counted
+     - ``core_reset``, ``reset_reads``
+   * - R9
+     - ``hresetn`` through a synchronizer: an AHB write in the first cycle
+       after its release is lost.
+     - medium
+     - ``hresetn`` is used directly as a synchronous reset
+     - ``fabric_reset``
+   * - R10
+     - The south-east quarter at 82% cell density before hold buffers.
+     - medium
+     - read slots and register file moved to the west half
+     - first placement (runs/first_placement.rst)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Connection 5 has one parked send X and no credit. A grant releases X
+       in cycle 3, X's link is read in cycles 4 and 5, and a new send Y
+       reaches C3 in cycle 6: its append writes X's link after the read, so
+       Y never leaves.
+     - high
+     - sends append during a release; a parked send links to itself; a
+       release-next with an empty link but another tail reads the link again
+     - ``messages``; pipeline model (cex_release_append)
+   * - S2
+     - After a core reset, an RDMA read still in the network completes into
+       a slot that a new WRITE reuses, which is released to the host before
+       its data arrives.
+     - high
+     - the transport drops the port's work requests and their completions on
+       the core reset and raises ``xport_idle`` only then; the ports stay
+       closed until it does
+     - ``reset_reads``
+   * - S3
+     - 32 sends parked for a dead client hold all send slots, and the
+       storage stream stops for every connection.
+     - high
+     - CLOSE, written by host software on a queue-pair failure, completes the
+       parked sends with status 3 and frees their slots
+     - ``messages``
+   * - S4
+     - A READ rejected for five descriptors: its payload is taken as the
+       next READ's, or the next READ's is dropped.
+     - high
+     - the storage source always sends a rejected READ's item, and the block
+       drops it whole
+     - ``segments``
+   * - S5
+     - A successful SMB2 CREATE response (152 bytes) does not fit the 96-byte
+       body of a send slot.
+     - high
+     - SENDs carry RemainingDataLength; longer messages are sent as
+       consecutive fragments of one connection
+     - ``messages``
+   * - S6
+     - A READ of 1,000 and 3,096 bytes: the second RDMA write starts at lane
+       8 of a beat.
+     - medium
+     - push beats mark the write's bytes with ``tkeep``; a shared beat is sent
+       for each write with complementary ``tkeep``
+     - ``segments``
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - CLOSE on connection 3 three cycles after a grant released parked send
+       X: CLOSE still sees X at the head and cancels it while X is leaving,
+       and its slot is reused under its push.
+     - high
+     - CLOSE with a release in flight only marks the connection closed; the
+       release-next cancels from the link onward
+     - credit unit change; no testbench case yet
+   * - F2
+     - OPEN reaches C0 while CLOSE's cancel chain still runs, drops the
+       remaining parked sends, and their ids and slots are never freed.
+     - high
+     - OPEN changes nothing while sends are parked or a release is in flight
+     - credit unit change; no testbench case yet
+   * - F3
+     - A fabric reset while the core holds a CLOSE: the next core-register
+       transfer takes the CLOSE's acknowledge, and its write is lost.
+     - high
+     - the core copies the command when it takes it, a tag is echoed with the
+       acknowledge, and the fabric waits for the core's busy level after its
+       reset
+     - register file change; no testbench case yet
+   * - F4
+     - A cancelled READ's id is reused while its RDMA writes are still in the
+       transport; a late write error marks the new READ failed.
+     - high
+     - the transport reports only signalled work requests; an unsignalled
+       write's error fails the queue pair and shows in the next signalled
+       one
+     - completion unit change
+   * - F5
+     - A failed header-only send reports request id 0, which a live READ can
+       hold.
+     - medium
+     - as F4: header-only sends are unsignalled and never reported
+     - completion unit change
+   * - F6
+     - 300 malformed SENDs while storage waits for a READ: their credits come
+       back at once but their order entries stay, and the 256-entry order
+       queue fills.
+     - medium
+     - none in the block; the host keeps at most 256 READs and SENDs,
+       rejected ones included, whose items are not sent (doc/integration.rst)
+     - not tested
+   * - F7
+     - The transport returns credits for work requests it discarded on a core
+       reset, and the block's queue counter passes 8.
+     - medium
+     - the transport returns no credit for discarded entries, and the block
+       ignores credit pulses while its ports are closed
+     - ``reset_reads``
+   * - F8
+     - A connection index is closed and rebound to a new queue pair while an
+       old READ's writes are queued, which then run on the new queue pair.
+     - medium
+     - none in the block; host software waits for the transport to finish the
+       connection's work requests before it rebinds the index
+     - not tested
+   * - F9
+     - A POST between two fragments of a SEND makes a header-only message with
+       RemainingDataLength 0, which ends the client's reassembly.
+     - medium
+     - a fragment bit in the entry holds header-only messages back until the
+       next send leaves
+     - credit unit change; no testbench case yet
+   * - F10
+     - The plan's bank-spacing rule, the contention table and the pipeline
+       model each state a different stall.
+     - medium
+     - one rule, written in doc/units.rst; the model's pipeline differs from
+       the built one, which is said in doc/plan.rst
+     - ``credits``; credit unit assertions
+   * - F11
+     - A rejected request of kind 4 to 6 reports the low two bits of its
+       kind and looks like a rejected READ, WRITE or SEND.
+     - low
+     - the completion carries the whole four-bit kind
+     - ingress and completion unit change
+   * - F12
+     - A 96-byte fragment with RemainingDataLength 131,071 exceeds the
+       smallest fragmented size a client may negotiate.
+     - low
+     - SENDs whose body and remaining lengths exceed 131,072 are rejected
+     - ingress change
+   * - F13
+     - A READ of 8 and 0 bytes: a beat kept for a next segment that is never
+       offered.
+     - low
+     - none: the held beat is freed by the next write, and the ring loses at
+       most one beat
+     - ``segments``
+   * - F14
+     - Four descriptors that add up to 2^32 bytes or more wrap the 32-bit
+       request offset.
+     - low
+     - such requests are rejected
+     - ingress change
+   * - F15
+     - The plan still gave 32 read slots after 16 were chosen, and the
+       outline came from the 32-slot netlist.
+     - low
+     - plan updated; the outline is set again at RTL freeze
+     - floorplan check
+   * - F16
+     - Two rules for ``xport_cpl_ready``.
+     - low
+     - one rule: ready while the core ports are open
+     - ``core_reset``
