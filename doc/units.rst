@@ -241,8 +241,8 @@ Completion unit (``cpl_unit``)
 ------------------------------
 
 It owns ``xport_cpl_*`` and ``host_cpl_*``, keeps for each request id whether
-it holds a READ whose response has not completed, whether a signalled send is
-outstanding, and whether it failed, and merges host completions.
+a signalled send is outstanding and whether it failed, and merges host
+completions.
 
 - Transport completions: reads go to ``rdcpl``; sends complete the request
   when a send is outstanding for that id. Anything else, kind 0 and 3

@@ -64,8 +64,9 @@ module ahb_regs
     FABRIC_CORE_WAIT
   } fabric_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     CORE_IDLE,
+    CORE_SETTLE,
     CORE_ISSUE,
     CORE_WAIT_DONE,
     CORE_ACKNOWLEDGE
@@ -73,10 +74,14 @@ module ahb_regs
 
   // crossings
   logic request;
+  logic request_tag;
   logic acknowledge;
+  logic acknowledge_tag;
+  logic core_idle;
   logic request_core;
   logic acknowledge_fabric;
   logic open_fabric;
+  logic idle_fabric;
 
   sync_2ff u_request_sync (
     .clk   (core_clk),
@@ -97,6 +102,15 @@ module ahb_regs
     .rst_n (hresetn),
     .d     (core_open),
     .q     (open_fabric)
+  );
+
+  // the core sends idle rather than busy, so the synchronizer's reset value
+  // reads as busy until the core's real level has crossed
+  sync_2ff u_idle_sync (
+    .clk   (hclk),
+    .rst_n (hresetn),
+    .d     (core_idle),
+    .q     (idle_fabric)
   );
 
   // address phase decode
@@ -187,6 +201,7 @@ module ahb_regs
       held_write <= 1'b0;
       held_data <= '0;
       request <= 1'b0;
+      request_tag <= 1'b0;
     end else begin
       conn_select <= conn_select_next;
       conn_credits <= conn_credits_next;
@@ -198,7 +213,7 @@ module ahb_regs
           ahb_hreadyout <= 1'b1;
           ahb_hresp <= 1'b0;
           if (transfer) begin
-            if (!legal || (core_select != CORE_NONE && !open_fabric)) begin
+            if (!legal) begin
               fabric_state <= FABRIC_ERROR;
               ahb_hreadyout <= 1'b0;
               ahb_hresp <= 1'b1;
@@ -226,15 +241,17 @@ module ahb_regs
           held_data <= ahb_hwdata;
         end
 
+        // open_fabric is first judged here, two cycles after the address phase,
+        // because a transfer right after hresetn finds the synchronizer still reset
         FABRIC_CORE_WAIT: begin
-          // the core closed or went into reset: give up and answer ERROR
           if (!open_fabric) begin
             fabric_state <= FABRIC_ERROR;
             ahb_hresp <= 1'b1;
             request <= 1'b0;
-          end else if (!request && !acknowledge_fabric) begin
+          end else if (!request && !acknowledge_fabric && idle_fabric) begin
             request <= 1'b1;
-          end else if (request && acknowledge_fabric) begin
+            request_tag <= !request_tag;
+          end else if (request && acknowledge_fabric && acknowledge_tag == request_tag) begin
             fabric_state <= FABRIC_IDLE;
             ahb_hreadyout <= 1'b1;
             request <= 1'b0;
@@ -251,53 +268,74 @@ module ahb_regs
   end
 
   // core side
-  // The fabric side holds select, data, CONN_SELECT and CONN_CREDITS while its
-  // request is up, so they are read here only when the synchronized request is
-  // seen. A command is captured on the core side at once, because a fabric reset
-  // may drop those registers while the command is still running.
+  // The request and its registers are copied when the request is seen, and the
+  // copy is used only after the request has stayed up for four more cycles. A
+  // fabric reset clears those registers together with the request, and its
+  // drop needs up to four cycles to cross, so a copy torn by the reset is
+  // never used.
   core_state_t core_state;
-  logic        abandoned;
+  logic [1:0]  settle_count;
+  logic [2:0]  taken_select;
+  logic        taken_write;
+  logic [15:0] taken_value;
   logic        valid_command;
 
   assign valid_command = held_write && held_data[31:2] == '0 && held_data[1:0] != 2'd0;
+  assign cmd_code = taken_value[1:0];
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_state <= CORE_IDLE;
+      core_idle <= 1'b1;
+      settle_count <= '0;
       acknowledge <= 1'b0;
-      abandoned <= 1'b0;
+      acknowledge_tag <= 1'b0;
+      taken_select <= CORE_NONE;
+      taken_write <= 1'b0;
+      taken_value <= '0;
       core_data <= '0;
       credit_target <= CREDIT_TARGET_RESET;
       cmd_valid <= 1'b0;
-      cmd_code <= '0;
       cmd_conn <= '0;
       cmd_send_credits <= '0;
       cmd_requested <= '0;
     end else begin
       case (core_state)
         CORE_IDLE: begin
-          abandoned <= 1'b0;
+          settle_count <= '0;
           if (request_core && core_open) begin
+            core_state <= CORE_SETTLE;
+            core_idle <= 1'b0;
+            acknowledge_tag <= request_tag;
+            taken_select <= held_select == CORE_CONN_CMD && !valid_command ? CORE_NONE : held_select;
+            taken_write <= held_write;
+            taken_value <= held_data[15:0];
+            cmd_conn <= conn_select;
+            cmd_send_credits <= conn_credits[15:0];
+            cmd_requested <= conn_credits[31:16];
+          end
+        end
+
+        CORE_SETTLE: begin
+          settle_count <= settle_count + 2'd1;
+          if (!request_core) begin
+            core_state <= CORE_IDLE;
+            core_idle <= 1'b1;
+          end else if (settle_count == 2'd3) begin
             core_state <= CORE_ACKNOWLEDGE;
             acknowledge <= 1'b1;
             core_data <= '0;
-            case (held_select)
+            case (taken_select)
               CORE_CREDIT_TARGET: begin
                 core_data[15:0] <= credit_target;
-                if (held_write) begin
-                  credit_target <= held_data[15:0];
+                if (taken_write) begin
+                  credit_target <= taken_value;
                 end
               end
               CORE_CONN_CMD: begin
-                if (valid_command) begin
-                  core_state <= CORE_ISSUE;
-                  acknowledge <= 1'b0;
-                  cmd_valid <= 1'b1;
-                  cmd_code <= held_data[1:0];
-                  cmd_conn <= conn_select;
-                  cmd_send_credits <= conn_credits[15:0];
-                  cmd_requested <= conn_credits[31:16];
-                end
+                core_state <= CORE_ISSUE;
+                acknowledge <= 1'b0;
+                cmd_valid <= 1'b1;
               end
               CORE_STALE_CPL: begin
                 core_data[31:0] <= stale_count;
@@ -305,35 +343,32 @@ module ahb_regs
               CORE_REJECTED: begin
                 core_data[31:0] <= rejected_count;
               end
-              default: begin
+              CORE_PUSH_BEATS: begin
                 core_data[31:0] <= push_beats;
+              end
+              default: begin
               end
             endcase
           end
         end
 
         CORE_ISSUE: begin
-          if (!request_core) begin
-            abandoned <= 1'b1;
-          end
           if (cmd_ready) begin
             core_state <= CORE_WAIT_DONE;
             cmd_valid <= 1'b0;
           end
         end
 
-        // a request dropped while the command ran was abandoned by a fabric reset,
-        // so the result is not acknowledged, or it would answer the next request
+        // a request gone by now was abandoned by a fabric reset, and the fabric
+        // raises no new one while the core is busy
         CORE_WAIT_DONE: begin
-          if (!request_core) begin
-            abandoned <= 1'b1;
-          end
           if (cmd_done) begin
-            if (abandoned || !request_core) begin
-              core_state <= CORE_IDLE;
-            end else begin
+            if (request_core) begin
               core_state <= CORE_ACKNOWLEDGE;
               acknowledge <= 1'b1;
+            end else begin
+              core_state <= CORE_IDLE;
+              core_idle <= 1'b1;
             end
             if (cmd_code == CMD_READ) begin
               core_data <= cmd_entry;
@@ -341,9 +376,11 @@ module ahb_regs
           end
         end
 
-        CORE_ACKNOWLEDGE: begin
+        // acknowledge
+        default: begin
           if (!request_core) begin
             core_state <= CORE_IDLE;
+            core_idle <= 1'b1;
             acknowledge <= 1'b0;
           end
         end
@@ -354,6 +391,10 @@ module ahb_regs
   // invariants
   error_takes_two_cycles : assert property (@(posedge hclk) disable iff (!hresetn)
     ahb_hresp && !ahb_hreadyout |=> ahb_hresp && ahb_hreadyout);
+  request_waits_for_idle : assert property (@(posedge hclk) disable iff (!hresetn)
+    request && !$past(request) |-> $past(idle_fabric && !acknowledge_fabric));
+  acknowledge_while_busy : assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    acknowledge |-> !core_idle);
   command_held : assert property (@(posedge core_clk) disable iff (!core_rst_n)
     cmd_valid && !cmd_ready |=> cmd_valid && $stable({cmd_code, cmd_conn, cmd_send_credits, cmd_requested}));
 

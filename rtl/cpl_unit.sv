@@ -34,7 +34,7 @@ module cpl_unit
   input  logic                 reject_valid,
   output logic                 reject_ready,
   input  logic [15:0]          reject_tag,
-  input  logic [1:0]           reject_kind,
+  input  logic [3:0]           reject_kind,
 
   input  logic                 cancel_valid,
   output logic                 cancel_ready,
@@ -91,21 +91,18 @@ module cpl_unit
   end
 
   // decode
-  logic [255:0] read_live;
   logic [255:0] send_outstanding;
   logic [255:0] failed;
   logic [255:0] send_complete;
   logic         cpl_bad;
   logic         read_cpl;
   logic         send_match;
-  logic         write_match;
   logic         local_stale;
 
   assign cpl_bad = cpl_status != 4'd0;
   assign read_cpl = cpl_valid && cpl_kind == XCPL_READ && int'(cpl_slot) < READ_SLOTS;
   assign send_match = cpl_valid && cpl_kind == XCPL_SEND && send_outstanding[cpl_id];
-  assign write_match = cpl_valid && cpl_kind == XCPL_WRITE && read_live[cpl_id];
-  assign local_stale = cpl_valid && !read_cpl && !send_match && !write_match;
+  assign local_stale = cpl_valid && !read_cpl && !send_match;
 
   assign rdcpl_valid = read_cpl;
   assign rdcpl_slot = cpl_slot[SLOT_BITS-1:0];
@@ -128,16 +125,10 @@ module cpl_unit
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_live <= '0;
       send_outstanding <= '0;
       failed <= '0;
     end else begin
       for (int i = 0; i < 256; i++) begin
-        if ((send_match && cpl_id == 8'(i)) || (cancel_take && cancel_id == 8'(i))) begin
-          read_live[i] <= 1'b0;
-        end else if (req_alloc_valid && req_alloc_id == 8'(i)) begin
-          read_live[i] <= req_alloc_kind == KIND_READ;
-        end
         if (req_alloc_valid && req_alloc_id == 8'(i)) begin
           send_outstanding[i] <= 1'b0;
           failed[i] <= 1'b0;
@@ -147,7 +138,7 @@ module cpl_unit
           end else if (sent_valid && sent_id == 8'(i)) begin
             send_outstanding[i] <= 1'b1;
           end
-          if ((send_match || write_match) && cpl_bad && cpl_id == 8'(i)) begin
+          if (send_match && cpl_bad && cpl_id == 8'(i)) begin
             failed[i] <= 1'b1;
           end
         end
@@ -332,18 +323,18 @@ module cpl_unit
   logic        next_has_id;
   logic [7:0]  next_id;
   logic [1:0]  next_status;
-  logic [1:0]  next_kind;
+  logic [3:0]  next_kind;
   logic [15:0] next_tag;
   logic        spare_valid;
   logic        spare_has_id;
   logic [7:0]  spare_id;
   logic [1:0]  spare_status;
-  logic [1:0]  spare_kind;
+  logic [3:0]  spare_kind;
   logic [15:0] spare_tag;
   logic        host_has_id;
   logic [7:0]  host_id;
   logic [1:0]  host_status;
-  logic [1:0]  host_kind;
+  logic [3:0]  host_kind;
   logic [15:0] host_tag;
 
   assign host_take_lookup = core_open && !spare_valid && lookup_filled[lookup_pop]
@@ -358,7 +349,7 @@ module cpl_unit
       next_has_id = 1'b1;
       next_id = lookup_id[lookup_pop];
       next_status = lookup_status[lookup_pop];
-      next_kind = lookup_kind[lookup_pop];
+      next_kind = {2'b00, lookup_kind[lookup_pop]};
       next_tag = lookup_tag[lookup_pop];
     end else begin
       next_has_id = 1'b0;
@@ -419,7 +410,7 @@ module cpl_unit
     end
   end
 
-  assign host_cpl_data = {32'd0, host_id, 2'd0, host_status, 2'd0, host_kind, host_tag};
+  assign host_cpl_data = {32'd0, host_id, 2'd0, host_status, host_kind, host_tag};
 
   // id release after the host has taken the completion
   always_ff @(posedge clk) begin
@@ -439,6 +430,8 @@ module cpl_unit
     lookup_count <= 3'(LOOKUPS));
   spare_never_overrun: assert property (@(posedge clk) disable iff (!rst_n)
     host_write |-> !spare_valid);
+  unsignalled_kinds_stale: assert property (@(posedge clk) disable iff (!rst_n)
+    cpl_valid && cpl_kind[1] == cpl_kind[0] |-> local_stale && !rdcpl_valid);
   pick_onehot_valid: assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0(pick_onehot));
 

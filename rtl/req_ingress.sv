@@ -46,7 +46,7 @@ module req_ingress
   output logic         reject_valid,
   input  logic         reject_ready,
   output logic [15:0]  reject_tag,
-  output logic [1:0]   reject_kind,
+  output logic [3:0]   reject_kind,
 
   output logic         req_alloc_valid,
   output logic [7:0]   req_alloc_id,
@@ -56,6 +56,7 @@ module req_ingress
 );
 
   localparam int MAX_BODY = 96;
+  localparam int MAX_MESSAGE = 131072;
 
   typedef enum logic [1:0] {
     ASSEMBLY_EMPTY,
@@ -103,6 +104,8 @@ module req_ingress
   logic [3:0]   head_kind;
   logic [2:0]   head_count;
   logic         head_known;
+  logic         head_send;
+  logic [17:0]  head_message;
   logic         head_bad;
 
   assign head_data = beat_buffer[buffer_read][127:0];
@@ -111,6 +114,8 @@ module req_ingress
   assign head_kind = head_data[3:0];
   assign head_count = head_data[6:4];
   assign head_known = head_kind[3:2] == 2'b00;
+  assign head_send = head_kind == {2'b00, KIND_SEND};
+  assign head_message = 18'(head_data[102:96]) + 18'(head_data[120:104]);
 
   always_comb begin
     head_bad = !head_known;
@@ -123,16 +128,24 @@ module req_ingress
     if (head_known && !head_kind[0] && head_data[102:96] > 7'(MAX_BODY)) begin
       head_bad = 1'b1;
     end
-    if (head_kind == {2'b00, KIND_SEND} && head_data[127:121] != '0) begin
+    if (head_send && head_data[127:121] != '0) begin
+      head_bad = 1'b1;
+    end
+    if (head_send && head_message > 18'(MAX_MESSAGE)) begin
       head_bad = 1'b1;
     end
   end
 
   // request assembly
   assembly_state_t assembly_state;
-  logic [1:0]   request_kind;
+  logic [3:0]   request_kind;
   logic         request_known;
   logic         request_bad;
+  logic [16:0]  length_low;
+  logic [15:0]  length_high;
+  logic [16:0]  low_sum [2];
+  logic [16:0]  high_sum [2];
+  logic         request_too_long;
   logic [2:0]   request_count;
   logic [2:0]   request_beats;
   logic [8:0]   request_conn;
@@ -158,8 +171,22 @@ module req_ingress
   logic         wants_post;
   logic         move;
 
-  assign accepted = !request_bad && request_beats == request_count;
-  assign need_id = accepted && request_kind != KIND_POST;
+  // Descriptor lengths are summed in two halves of 16 bits, and the carry of
+  // the low half is added to the high half one beat later. Both buffer entries
+  // are summed and the result is picked after the adders, to keep the buffer
+  // select's fan-out off the carry chain. The sum reaches 2^32 when the high
+  // half carried out, or when it is all ones with a low carry still pending.
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      low_sum[e] = 17'(length_low[15:0]) + 17'(beat_buffer[e][111:96]);
+      high_sum[e] = 17'(length_high) + 17'(beat_buffer[e][127:112]) + 17'(length_low[16]);
+    end
+  end
+
+  assign request_known = request_kind[3:2] == 2'b00;
+  assign accepted = !request_bad && !request_too_long && !(&length_high && length_low[16])
+                 && request_beats == request_count;
+  assign need_id = accepted && request_kind[1:0] != KIND_POST;
   assign need_desc = accepted && !request_kind[1];
   assign request_done = assembly_state == ASSEMBLY_DONE;
   assign id_ready = request_have_id || id_free_valid;
@@ -173,8 +200,8 @@ module req_ingress
 
   // READ and SEND go to the order queue even when rejected, to drop their items
   assign wants_order = request_known && !request_kind[0];
-  assign wants_write = accepted && request_kind == KIND_WRITE;
-  assign wants_post = accepted && request_kind == KIND_POST;
+  assign wants_write = accepted && request_kind[1:0] == KIND_WRITE;
+  assign wants_post = accepted && request_kind[1:0] == KIND_POST;
 
   assign move = request_done && entry_ok && desc_ok
              && (!wants_order || !order_valid || order_ready)
@@ -189,8 +216,10 @@ module req_ingress
     if (!rst_n) begin
       assembly_state <= ASSEMBLY_EMPTY;
       request_kind <= '0;
-      request_known <= 1'b0;
       request_bad <= 1'b0;
+      length_low <= '0;
+      length_high <= '0;
+      request_too_long <= 1'b0;
       request_count <= '0;
       request_beats <= '0;
       request_conn <= '0;
@@ -228,19 +257,24 @@ module req_ingress
           if (!request_beats[2]) begin
             request_desc[request_beats[1:0]] <= head_data;
           end
+          length_low <= low_sum[buffer_read];
+          length_high <= high_sum[buffer_read][15:0];
+          request_too_long <= request_too_long || high_sum[buffer_read][16];
           if (request_beats != 3'd7) begin
             request_beats <= request_beats + 3'd1;
           end
         end else begin
-          request_kind <= head_kind[1:0];
-          request_known <= head_known;
+          request_kind <= head_kind;
           request_bad <= head_bad;
+          length_low <= '0;
+          length_high <= '0;
+          request_too_long <= 1'b0;
           request_count <= head_count;
           request_beats <= '0;
           request_conn <= head_data[16:8];
           request_tag <= head_data[47:32];
           request_posted <= head_data[79:64];
-          request_remaining <= head_kind == {2'b00, KIND_SEND} ? head_data[120:104] : '0;
+          request_remaining <= head_send ? head_data[120:104] : '0;
         end
         assembly_state <= head_last ? ASSEMBLY_DONE : ASSEMBLY_COLLECT;
       end
@@ -250,7 +284,7 @@ module req_ingress
   // table and descriptor writes
   assign entry_wr_id = id_now;
   assign entry_wr_tag = request_tag;
-  assign entry_wr_kind = request_kind;
+  assign entry_wr_kind = request_kind[1:0];
   assign entry_wr_conn = request_conn;
   assign entry_wr_remaining = 24'(request_remaining);
   assign desc_wr_id = id_now;
@@ -264,6 +298,8 @@ module req_ingress
   end
 
   // outputs to the other units
+  logic reject_seen;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_valid <= 1'b0;
@@ -283,6 +319,7 @@ module req_ingress
       req_alloc_id <= '0;
       req_alloc_kind <= '0;
       rejected_count <= '0;
+      reject_seen <= 1'b0;
     end else begin
       if (move && wants_order) begin
         order_valid <= 1'b1;
@@ -313,14 +350,19 @@ module req_ingress
         reject_valid <= 1'b1;
         reject_tag <= request_tag;
         reject_kind <= request_kind;
-        rejected_count <= rejected_count + 32'd1;
       end else if (reject_ready) begin
         reject_valid <= 1'b0;
       end
 
+      // counted a cycle late, to keep the move decision off the carry chain
+      reject_seen <= move && !accepted;
+      if (reject_seen) begin
+        rejected_count <= rejected_count + 32'd1;
+      end
+
       req_alloc_valid <= id_take;
       req_alloc_id <= id_free;
-      req_alloc_kind <= request_kind;
+      req_alloc_kind <= request_kind[1:0];
     end
   end
 
