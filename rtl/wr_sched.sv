@@ -164,7 +164,8 @@ module wr_sched
   assign send_opcode = (send_header_only || send_kind != KIND_READ) ? OP_SEND : OP_SEND_INV;
   assign send_token_field = (send_header_only || send_kind != KIND_READ) ? 32'd0 : send_token;
   assign send_tag_field = send_header_only ? 16'd0 : send_tag;
-  assign send_length = send_header_only ? 8'd24 : 8'd32 + 8'(send_body_length);
+  // a send with no body is the bare 24-byte header, like a header-only message
+  assign send_length = (send_header_only || send_body_length == 7'd0) ? 8'd24 : 8'd32 + 8'(send_body_length);
 
   // beat formats, bits 63:45 of both beats are always zero
   always_comb begin
