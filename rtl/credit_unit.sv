@@ -19,6 +19,7 @@ module credit_unit
   output logic         sendop_ready,
   input  logic [7:0]   sendop_id,
   input  logic [8:0]   sendop_conn,
+  input  logic         sendop_more,
 
   input  logic         cmd_valid,
   output logic         cmd_ready,
@@ -57,12 +58,13 @@ module credit_unit
   output logic [4:0]   cancel_slot
 );
 
-  localparam int ENTRY_BITS = CE_TAIL_LSB + 8;
+  localparam int ENTRY_BITS = CE_FRAGMENT_BIT + 1;
   localparam int QUEUE_DEPTH = 4;
   localparam int HEADER_BITS = 42;
 
   // same layout as the captured entry
   typedef struct packed {
+    logic        fragment;
     logic [7:0]  tail;
     logic [7:0]  head;
     logic        inflight;
@@ -85,6 +87,7 @@ module credit_unit
   } operation_kind_t;
 
   // first: client grant, open credits or post count; second: requested
+  // more: a send, or the send a release-next completes, is a fragment with more to follow
   typedef struct packed {
     operation_kind_t kind;
     logic [8:0]      conn;
@@ -93,6 +96,7 @@ module credit_unit
     logic            response_requested;
     logic [7:0]      id;
     logic [7:0]      link;
+    logic            more;
   } operation_t;
 
   typedef enum logic [1:0] {
@@ -113,6 +117,7 @@ module credit_unit
   typedef struct packed {
     outcome_t    outcome;
     logic [7:0]  link;
+    logic        more;
     logic [1:0]  request_kind;
     logic [15:0] tag;
     logic [4:0]  slot;
@@ -192,6 +197,7 @@ module credit_unit
   logic [8:0]      next_conn;
   logic [7:0]      next_id;
   logic [7:0]      next_link;
+  logic            next_more;
   logic            pick_next;
   logic            pick_command;
   logic            pick_post;
@@ -253,6 +259,7 @@ module credit_unit
       picked.conn = next_conn;
       picked.id = next_id;
       picked.link = next_link;
+      picked.more = next_more;
     end else if (pick_header) begin
       picked.kind = HEADER_OP;
       picked.conn = header_head[40:32];
@@ -272,6 +279,7 @@ module credit_unit
       picked.kind = SEND_OP;
       picked.conn = sendop_conn;
       picked.id = sendop_id;
+      picked.more = sendop_more;
     end
   end
 
@@ -348,6 +356,7 @@ module credit_unit
   logic [8:0] history_conn;
   entry_t     history_entry;
   entry_t     c2_entry;
+  operation_t c2_op_checked;
 
   // results since the read: the two newest here, while the one ahead is on the other bank
   always_comb begin
@@ -357,6 +366,15 @@ module credit_unit
       c2_entry = history_entry;
     end else begin
       c2_entry = bank_data[c2_op.conn[0]];
+    end
+  end
+
+  // an open that finds parked sends goes on as a read, so a running chain keeps its entry
+  // (a release in flight always has its send still parked)
+  always_comb begin
+    c2_op_checked = c2_op;
+    if (c2_op.kind == OPEN_OP && c2_entry.parked) begin
+      c2_op_checked.kind = READ_OP;
     end
   end
 
@@ -375,7 +393,7 @@ module credit_unit
       c2_valid <= c1_valid;
       c2_op <= c1_op;
       c3_valid <= c2_valid;
-      c3_op <= c2_op;
+      c3_op <= c2_op_checked;
       c3_entry <= c2_entry;
     end
   end
@@ -477,6 +495,7 @@ module credit_unit
   logic       open_updated;
   logic       parked_updated;
   logic       inflight_updated;
+  logic       fragment_updated;
   logic [7:0] head_updated;
   logic [7:0] tail_updated;
   logic       link_write;
@@ -489,6 +508,7 @@ module credit_unit
     open_updated = c3_entry.open;
     parked_updated = c3_entry.parked;
     inflight_updated = c3_entry.inflight;
+    fragment_updated = c3_entry.fragment;
     head_updated = c3_entry.head;
     tail_updated = c3_entry.tail;
     link_write = 1'b0;
@@ -501,6 +521,7 @@ module credit_unit
         open_updated = 1'b1;
         parked_updated = 1'b0;
         inflight_updated = 1'b0;
+        fragment_updated = 1'b0;
         head_updated = '0;
         tail_updated = '0;
       end
@@ -521,21 +542,20 @@ module credit_unit
           link_write = 1'b1;
         end else begin
           direct = 1'b1;
+          fragment_updated = c3_op.more;
         end
       end
       NEXT_OP: begin
-        // a release-next left over from before an OPEN finds another head, or none, and is dropped
-        if (c3_entry.inflight && c3_entry.head == c3_op.id) begin
-          if (c3_op.link != c3_op.id) begin
-            head_updated = c3_op.link;
-            inflight_updated = 1'b0;
-          end else if (c3_entry.tail == c3_op.id) begin
-            parked_updated = 1'b0;
-            inflight_updated = 1'b0;
-          end else begin
-            // a send was appended after the lookup read the link
-            reread = 1'b1;
-          end
+        fragment_updated = c3_op.more;
+        if (c3_op.link != c3_op.id) begin
+          head_updated = c3_op.link;
+          inflight_updated = 1'b0;
+        end else if (c3_entry.tail == c3_op.id) begin
+          parked_updated = 1'b0;
+          inflight_updated = 1'b0;
+        end else begin
+          // a send was appended after the lookup read the link
+          reread = 1'b1;
         end
       end
       default: begin
@@ -552,7 +572,7 @@ module credit_unit
   entry_t   final_entry;
 
   assign start_release = parked_updated & ~inflight_updated & (~open_updated | send_allowed);
-  assign header_only = open_updated & ~parked_updated & (c3_op.kind != SEND_OP) & credits_present
+  assign header_only = open_updated & ~parked_updated & ~fragment_updated & (c3_op.kind != SEND_OP) & credits_present
                        & (grant_positive | (c3_op.kind == HEADER_OP & c3_op.response_requested));
   assign consume = (start_release & open_updated) | header_only | direct;
   assign outcome_present = start_release | header_only | direct | closed_send | reread;
@@ -585,6 +605,7 @@ module credit_unit
     final_entry.open = open_updated;
     final_entry.parked = parked_updated;
     final_entry.inflight = inflight_updated | start_release;
+    final_entry.fragment = fragment_updated;
     final_entry.head = head_updated;
     final_entry.tail = tail_updated;
   end
@@ -672,13 +693,18 @@ module credit_unit
   logic             pop;
   logic             push;
   logic             table_read;
+  logic             leaves;
 
   // header-only messages read nothing, and only sends read a token
   assign table_read = lookup2.kind != OUTCOME_HEADER;
 
+  // a cancelled send never leaves and sets no fragment bit, while a re-read still carries the released send
+  assign leaves = lookup2.kind == OUTCOME_SEND || lookup2.kind == OUTCOME_REREAD;
+
   always_comb begin
     arriving.outcome = lookup2;
     arriving.link = table_read ? rel_rd_data[RT_LINK_LSB +: 8] : '0;
+    arriving.more = leaves && rel_rd_data[RT_REMAINING_LSB +: 17] != '0;
     arriving.request_kind = table_read ? rel_rd_data[RT_KIND_LSB +: 2] : '0;
     arriving.tag = table_read ? rel_rd_data[RT_TAG_LSB +: 16] : '0;
     arriving.slot = table_read ? rel_rd_data[RT_SLOT_LSB +: 5] : '0;
@@ -742,11 +768,13 @@ module credit_unit
       next_conn <= '0;
       next_id <= '0;
       next_link <= '0;
+      next_more <= 1'b0;
     end else if (pop && head.outcome.chain) begin
       next_full <= 1'b1;
       next_conn <= head.outcome.conn;
       next_id <= head.outcome.id;
       next_link <= head.link;
+      next_more <= head.more;
     end else if (pick_next) begin
       next_full <= 1'b0;
     end
@@ -784,5 +812,7 @@ module credit_unit
   assert property (@(posedge clk) disable iff (!rst_n) !(pick_any && !core_open));
   assert property (@(posedge clk) disable iff (!rst_n) !(c3_valid && consume && credits_updated == '0));
   assert property (@(posedge clk) disable iff (!rst_n) !(xport_hdr_ready && !core_open));
+  assert property (@(posedge clk) disable iff (!rst_n) !(result_valid && result_entry.inflight && !result_entry.parked));
+  assert property (@(posedge clk) disable iff (!rst_n) c3_valid && c3_op.kind == NEXT_OP |-> c3_entry.inflight && c3_entry.head == c3_op.id);
 
 endmodule

@@ -136,7 +136,7 @@ module peafowl_smbd #(
   logic        reject_valid;
   logic        reject_ready;
   logic [15:0] reject_tag;
-  logic [1:0]  reject_kind;
+  logic [3:0]  reject_kind;
   logic        req_alloc_valid;
   logic [7:0]  req_alloc_id;
   logic [1:0]  req_alloc_kind;
@@ -189,6 +189,7 @@ module peafowl_smbd #(
   logic        sendop_ready;
   logic [7:0]  sendop_id;
   logic [8:0]  sendop_conn;
+  logic        sendop_more;
 
   // credit unit to scheduler: released sends
   logic        send_valid;
@@ -398,6 +399,7 @@ module peafowl_smbd #(
     .sendop_ready     (sendop_ready),
     .sendop_id        (sendop_id),
     .sendop_conn      (sendop_conn),
+    .sendop_more      (sendop_more),
     .cmd_valid        (cmd_valid),
     .cmd_ready        (cmd_ready),
     .cmd_code         (cmd_code),
@@ -520,6 +522,7 @@ module peafowl_smbd #(
     .sendop_ready       (sendop_ready),
     .sendop_id          (sendop_id),
     .sendop_conn        (sendop_conn),
+    .sendop_more        (sendop_more),
     .slot_free_valid    (slot_free_valid),
     .slot_free          (slot_free),
     .pcmd_valid         (pcmd_valid),

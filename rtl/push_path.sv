@@ -55,6 +55,7 @@ module push_path (
   input  logic         sendop_ready,
   output logic [7:0]   sendop_id,
   output logic [8:0]   sendop_conn,
+  output logic         sendop_more,
 
   input  logic         slot_free_valid,
   input  logic [4:0]   slot_free,
@@ -174,7 +175,8 @@ module push_path (
     .sendop_valid       (sendop_valid),
     .sendop_ready       (sendop_ready),
     .sendop_id          (sendop_id),
-    .sendop_conn        (sendop_conn)
+    .sendop_conn        (sendop_conn),
+    .sendop_more        (sendop_more)
   );
 
   // RDMA write segments

@@ -51,7 +51,8 @@ module push_staging (
   output logic         sendop_valid,
   input  logic         sendop_ready,
   output logic [7:0]   sendop_id,
-  output logic [8:0]   sendop_conn
+  output logic [8:0]   sendop_conn,
+  output logic         sendop_more
 );
 
   import smbd_pkg::*;
@@ -333,6 +334,7 @@ module push_staging (
   logic [4:0] pending_slot;
   logic [6:0] pending_length;
   logic       pending_read;
+  logic       pending_more;
   logic       header_written;
 
   assign header_written = write_go && write_header;
@@ -344,12 +346,14 @@ module push_staging (
       pending_slot <= '0;
       pending_length <= '0;
       pending_read <= 1'b0;
+      pending_more <= 1'b0;
     end else if (header_go) begin
       pending_id <= item_id;
       pending_conn <= item_conn;
       pending_slot <= slot_use;
       pending_length <= body_bytes;
       pending_read <= item_is_read;
+      pending_more <= !item_is_read && item_remaining != '0;
     end
   end
 
@@ -365,6 +369,7 @@ module push_staging (
   logic [4:0] send_slot [2];
   logic [6:0] send_length [2];
   logic [1:0] send_read;
+  logic [1:0] send_more;
   logic [1:0] send_recorded;
   logic [2:0] reads_done;
   logic       slot_wr_take;
@@ -380,6 +385,7 @@ module push_staging (
                         && (!send_read[send_head] || reads_done != 3'd0);
   assign sendop_id = send_id[send_head];
   assign sendop_conn = send_conn[send_head];
+  assign sendop_more = send_more[send_head];
   assign sendop_take = sendop_valid && sendop_ready;
 
   always_ff @(posedge clk) begin
@@ -388,6 +394,7 @@ module push_staging (
       send_tail <= 1'b0;
       send_count <= '0;
       send_read <= '0;
+      send_more <= '0;
       send_recorded <= '0;
       reads_done <= '0;
       for (int k = 0; k < 2; k++) begin
@@ -404,6 +411,7 @@ module push_staging (
         send_slot[send_tail] <= pending_slot;
         send_length[send_tail] <= pending_length;
         send_read[send_tail] <= pending_read;
+        send_more[send_tail] <= pending_more;
         send_recorded[send_tail] <= 1'b0;
       end
       if (slot_wr_take) begin
