@@ -56,9 +56,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=grant_latency",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=errors",
+      "+test=credits",
+      "+test=outstanding",
+      "+test=reset_reads",
+      "+test=messages",
+      "+test=segments"
     ]
   },
   "spec": "doc/plan.rst",
