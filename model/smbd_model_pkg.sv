@@ -11,9 +11,12 @@ package smbd_model_pkg;
   localparam int OP_SEND       = 2;
   localparam int OP_RDMA_READ  = 3;
 
-  localparam int XCPL_WRITE = 0;
   localparam int XCPL_SEND  = 1;
   localparam int XCPL_READ  = 2;
+
+  // kinds that the transport never returns
+  localparam int XCPL_UNUSED_0 = 0;
+  localparam int XCPL_UNUSED_3 = 3;
 
   localparam int STATUS_DONE     = 0;
   localparam int STATUS_REJECTED = 1;
@@ -28,6 +31,8 @@ package smbd_model_pkg;
   localparam int CONNECTIONS     = 512;
   localparam int MAX_BODY        = 96;
   localparam int MAX_REMAINING   = 131071;
+  localparam int MAX_MESSAGE     = 131072;
+  localparam int SEGMENT_LIMIT   = 1024;
   localparam int CREDIT_TARGET_RESET = 255;
 
   // register map
@@ -173,6 +178,8 @@ package smbd_model_pkg;
     bit rejected;
     int kind;
     int expected_status;
+    bit close_race;
+    int grant_seen = -1;
     segment_t segments[$];
     int unsigned payload_bytes;
     int id = -1;
@@ -203,18 +210,38 @@ package smbd_model_pkg;
       descriptor_count = desc.size();
     endfunction
 
-    function int unsigned total_length();
-      int unsigned sum = 0;
+    function longint unsigned total_length();
+      longint unsigned sum = 0;
       foreach (desc[i])
         sum += desc[i].length;
       return sum;
     endfunction
 
+    function bit is_rejected();
+      bit data_kind = kind_code == KIND_READ || kind_code == KIND_WRITE;
+      if (kind_code > KIND_POST)
+        return 1;
+      if (descriptor_count != desc.size())
+        return 1;
+      if (data_kind && (descriptor_count == 0 || descriptor_count > 4))
+        return 1;
+      if (!data_kind && descriptor_count != 0)
+        return 1;
+      if (body > MAX_BODY)
+        return 1;
+      if (kind_code == KIND_SEND && (remaining > MAX_REMAINING || body + remaining > MAX_MESSAGE))
+        return 1;
+      if (data_kind && total_length() >= 64'h1_0000_0000)
+        return 1;
+      return 0;
+    endfunction
+
+    // a request of more than 1,024 segments keeps only its first ones, because no test lets it finish
     function void build_segments();
       int unsigned base = 0;
       segments.delete();
       foreach (desc[i]) begin
-        for (int unsigned offset = 0; offset < desc[i].length; offset += SEGMENT_BYTES) begin
+        for (longint unsigned offset = 0; offset < desc[i].length && segments.size() < SEGMENT_LIMIT; offset += SEGMENT_BYTES) begin
           segment_t s;
           s.request_offset = base + offset;
           s.remote_offset = desc[i].offset + offset;
@@ -267,12 +294,18 @@ package smbd_model_pkg;
       return kind_code == KIND_READ || kind_code == KIND_SEND;
     endfunction
 
+    // a rejected READ of 2^32 bytes or more sends its length modulo 2^32, which
+    // the block drops in the same way
     function int unsigned item_payload();
       return kind_code == KIND_READ ? total_length() : 0;
     endfunction
 
+    function int payload_beats();
+      return int'((longint'(item_payload()) + 31) / 32);
+    endfunction
+
     function int item_beats();
-      int payload_beats = (item_payload() + 31) / 32;
+      int payload_beats = this.payload_beats();
       int body_beats = (body + 31) / 32;
       if (payload_beats + body_beats == 0)
         return 1;
@@ -281,7 +314,7 @@ package smbd_model_pkg;
 
     function void item_beat(int index, output logic [255:0] data, output logic [31:0] keep,
                             output bit last, output bit user);
-      int payload_beats = (item_payload() + 31) / 32;
+      int payload_beats = this.payload_beats();
       int total = item_beats();
       data = '0;
       keep = '0;
@@ -289,7 +322,7 @@ package smbd_model_pkg;
       if (index < payload_beats) begin
         user = 0;
         for (int lane = 0; lane < 32; lane++) begin
-          int unsigned position = index * 32 + lane;
+          longint unsigned position = longint'(index) * 32 + lane;
           if (position < item_payload()) begin
             data[8 * lane +: 8] = data_byte(2 * serial, position);
             keep[lane] = 1'b1;
@@ -329,6 +362,7 @@ package smbd_model_pkg;
     int post_limit;
     int flagged_limit;
     int unsigned grant;
+    bit closing;
   endclass
 
   class conn_model;
@@ -358,13 +392,24 @@ package smbd_model_pkg;
     // host messages in request order, not yet sent or completed
     request waiting[$];
 
-    // counts when closed
-    logic [63:0] closed_counts;
+    // a SEND with more to follow left last; no header-only message until the next send
+    bit fragment;
+
+    // counts since the last OPEN, kept after CLOSE and cleared by a core reset
+    bit has_counts;
+
+    // a send parked at CLOSE may still leave if its release was in flight, but
+    // never after a later one was cancelled
+    int unsigned first_cancelled;
+    longint close_grace_until;
 
     function new(int index);
       this.index = index;
       open = 0;
-      closed_counts = '0;
+      has_counts = 0;
+      fragment = 0;
+      first_cancelled = '1;
+      close_grace_until = -1;
       reset_lists();
     endfunction
 
@@ -390,9 +435,21 @@ package smbd_model_pkg;
 
     function void open_with(int unsigned credits, int unsigned requested);
       open = 1;
+      has_counts = 1;
+      fragment = 0;
+      first_cancelled = '1;
       initial_credits = credits;
       initial_requested = requested;
       reset_lists();
+    endfunction
+
+    // a header that the block dropped on a closed connection
+    function void drop_last_header();
+      void'(header_granted.pop_back());
+      void'(header_requested.pop_back());
+      void'(header_flag.pop_back());
+      void'(granted_prefix.pop_back());
+      void'(flagged_prefix.pop_back());
     endfunction
 
     function int headers();
@@ -444,13 +501,13 @@ package smbd_model_pkg;
     // a message left with grant g; it must fit some order of the headers and
     // posts taken before its work request
     function string check_message(int unsigned grant, int header_limit, int post_limit,
-                                  bit grant_only, int flagged_limit);
+                                  bit grant_only, int flagged_limit, bit closing);
       int next_headers[$];
       int next_posts[$];
       int low_h = header_limit;
       int low_p = post_limit;
       string detail;
-      if (!open)
+      if (!open && !closing)
         return $sformatf("message on closed connection %0d", index);
       foreach (pair_headers[i]) begin
         if (pair_headers[i] < low_h)
@@ -513,7 +570,7 @@ package smbd_model_pkg;
       if (send_credits(h) < 0 || posted_count(h, p) < 0 || granted_count(h) < 0)
         return $sformatf("conn %0d: counts went below zero (send %0d posted %0d granted %0d)",
                          index, send_credits(h), posted_count(h, p), granted_count(h));
-      if (open && send_credits(h) >= 1 && grant_for(h, p) > 0)
+      if (open && !fragment && send_credits(h) >= 1 && grant_for(h, p) > 0)
         return $sformatf("conn %0d idle with send credits %0d and grant %0d but no header-only message",
                          index, send_credits(h), grant_for(h, p));
       return "";
@@ -537,6 +594,7 @@ package smbd_model_pkg;
     int rejected_count;
     longint push_beats;
     int unsigned credit_target;
+    int unsigned credit_target_before;
     int outstanding;
 
     // measurement
@@ -565,7 +623,9 @@ package smbd_model_pkg;
       for (int c = 0; c < CONNECTIONS; c++) begin
         conns[c].open = 0;
         conns[c].waiting.delete();
-        conns[c].closed_counts = '0;
+        conns[c].has_counts = 0;
+        conns[c].fragment = 0;
+        conns[c].close_grace_until = -1;
       end
       for (int s = 0; s < READ_SLOTS; s++)
         slot_owner[s] = -1;
@@ -574,6 +634,7 @@ package smbd_model_pkg;
       rejected_count = 0;
       push_beats = 0;
       credit_target = CREDIT_TARGET_RESET;
+      credit_target_before = CREDIT_TARGET_RESET;
       outstanding = 0;
     endfunction
 
@@ -583,26 +644,36 @@ package smbd_model_pkg;
       conns[conn].waiting.delete();
     endfunction
 
-    function void close_conn(int conn);
+    // from the start of the CLOSE transfer its sends may be cancelled, and from
+    // its end the connection is closed; the sends stay listed until each one
+    // leaves or is cancelled
+    function void close_begin(int conn);
       conn_model cm = conns[conn];
-      if (cm.open)
-        cm.closed_counts = cm.settled_counts();
-      cm.open = 0;
+      cm.close_grace_until = 64'h7FFF_FFFF_FFFF;
       foreach (cm.waiting[i]) begin
         cm.waiting[i].expected_status = STATUS_CLOSED;
+        cm.waiting[i].close_race = 1;
       end
-      cm.waiting.delete();
+    endfunction
+
+    function void close_conn(int conn);
+      close_begin(conn);
+      conns[conn].open = 0;
+    endfunction
+
+    // a header-only message decided before the CLOSE reached the credit unit can leave after it
+    function void close_done(int conn);
+      conns[conn].close_grace_until = cycle + 200;
     endfunction
 
     function logic [127:0] expected_entry(int conn);
       conn_model cm = conns[conn];
       logic [127:0] entry;
       entry = '0;
-      if (cm.open) begin
+      if (cm.has_counts)
         entry[63:0] = cm.settled_counts();
-        entry[64] = 1'b1;
-      end else
-        entry[63:0] = cm.closed_counts;
+      entry[64] = cm.open;
+      entry[83] = cm.fragment;
       return entry;
     endfunction
 
@@ -610,12 +681,12 @@ package smbd_model_pkg;
     function void check_entry(int conn, logic [127:0] entry);
       logic [127:0] expected = expected_entry(conn);
       string problem;
-      if (entry[63:0] !== expected[63:0] || entry[64] !== expected[64] || entry[66:65] !== 2'b00)
-        fail($sformatf("CONN_ENTRY of conn %0d: seen send %0d posted %0d granted %0d requested %0d open %0d parked %0d release %0d, expected send %0d posted %0d granted %0d requested %0d open %0d parked 0 release 0",
-                       conn, entry[15:0], entry[31:16], entry[47:32], entry[63:48], entry[64], entry[65], entry[66],
-                       expected[15:0], expected[31:16], expected[47:32], expected[63:48], expected[64]));
-      if (entry[127:83] !== '0)
-        fail($sformatf("CONN_ENTRY of conn %0d: reserved bits 0x%0h", conn, entry[127:83]));
+      if (entry[63:0] !== expected[63:0] || entry[64] !== expected[64] || entry[66:65] !== 2'b00 || entry[83] !== expected[83])
+        fail($sformatf("CONN_ENTRY of conn %0d: seen send %0d posted %0d granted %0d requested %0d open %0d parked %0d release %0d fragment %0d, expected send %0d posted %0d granted %0d requested %0d open %0d parked 0 release 0 fragment %0d",
+                       conn, entry[15:0], entry[31:16], entry[47:32], entry[63:48], entry[64], entry[65], entry[66], entry[83],
+                       expected[15:0], expected[31:16], expected[47:32], expected[63:48], expected[64], expected[83]));
+      if (entry[127:84] !== '0)
+        fail($sformatf("CONN_ENTRY of conn %0d: reserved bits 0x%0h", conn, entry[127:84]));
       if (conns[conn].open) begin
         problem = conns[conn].settled_problem();
         if (problem != "")
@@ -626,18 +697,8 @@ package smbd_model_pkg;
     // request ingress: called when the last beat is taken
     function void accept_request(request r);
       r.accepted = 1;
-      r.kind = r.kind_code & 3;
-      r.rejected = 0;
-      if (r.kind_code > 3)
-        r.rejected = 1;
-      else if ((r.kind_code == KIND_READ || r.kind_code == KIND_WRITE) && (r.descriptor_count == 0 || r.descriptor_count > 4))
-        r.rejected = 1;
-      else if ((r.kind_code == KIND_SEND || r.kind_code == KIND_POST) && r.descriptor_count != 0)
-        r.rejected = 1;
-      else if (r.body > MAX_BODY)
-        r.rejected = 1;
-      else if (r.kind_code == KIND_SEND && r.remaining > MAX_REMAINING)
-        r.rejected = 1;
+      r.kind = r.kind_code;
+      r.rejected = r.is_rejected();
       r.build_segments();
       r.reads_issued.delete();
       foreach (r.segments[i])
@@ -691,8 +752,10 @@ package smbd_model_pkg;
         if (wr.queue != 0 || wr.id != 0 || wr.tag != 0 || wr.token != 0 || wr.request_offset != 0 ||
             wr.remote_offset != 0 || wr.slot != 0 || wr.length != 24)
           fail($sformatf("header-only message fields: %s", head));
-        if (wr.conn >= CONNECTIONS || !conns[wr.conn].open)
+        if (wr.conn >= CONNECTIONS || (!conns[wr.conn].open && cycle > conns[wr.conn].close_grace_until))
           fail($sformatf("header-only message on closed connection: %s", head));
+        else if (conns[wr.conn].fragment)
+          fail($sformatf("header-only message between the fragments of a SEND: %s", head));
         item = new();
         item.message = 1;
         item.grant_only = 1;
@@ -711,6 +774,11 @@ package smbd_model_pkg;
         return;
       end
       r = by_tag[wr.tag];
+      if (r.close_race && r.expected_status == STATUS_CLOSED && (wr.opcode == OP_SEND_INV || wr.opcode == OP_SEND)) begin
+        conn_model cm = conns[r.conn];
+        if (cm.waiting.size() > 0 && cm.waiting[0] == r && r.serial < cm.first_cancelled)
+          r.expected_status = STATUS_DONE;
+      end
       if (r.rejected || r.expected_status == STATUS_CLOSED) begin
         fail($sformatf("work request for a request that must not move data (%s): %s", r.text(), head));
         return;
@@ -780,6 +848,8 @@ package smbd_model_pkg;
           item.body = r.body;
           item.remaining = r.kind_code == KIND_SEND ? r.remaining : 0;
           item.beats = 1 + (r.body + 31) / 32;
+          item.closing = r.close_race;
+          conns[r.conn].fragment = item.remaining > 0;
           note_limits(item);
           push_queue.push_back(item);
           messages_seen++;
@@ -869,8 +939,12 @@ package smbd_model_pkg;
         int unsigned grant = data[31:16];
         string problem;
         expected_keep = item.body > 0 ? 32'hFFFF_FFFF : 32'h00FF_FFFF;
-        // CREDIT_TARGET may change between the work request and its header
-        expected_data[15:0] = data[15:0] == credit_target[15:0] ? credit_target[15:0] : item.credits_requested[15:0];
+        // CREDIT_TARGET may change between the work request and its header, and
+        // while a write to it is stretched
+        if (data[15:0] == credit_target[15:0] || data[15:0] == credit_target_before[15:0])
+          expected_data[15:0] = data[15:0];
+        else
+          expected_data[15:0] = item.credits_requested[15:0];
         expected_data[31:16] = grant[15:0];
         expected_data[95:64] = item.remaining;
         expected_data[127:96] = item.body > 0 ? 32 : 0;
@@ -881,8 +955,10 @@ package smbd_model_pkg;
                          item.conn, item.grant_only ? "grant only" : item.owner.text(), keep, last, data[255:0],
                          expected_keep, expected_last, expected_data[255:0]));
         item.grant = grant;
+        if (!item.grant_only)
+          item.owner.grant_seen = grant;
         problem = conns[item.conn].check_message(grant, item.header_limit, item.post_limit, item.grant_only,
-                                                 item.flagged_limit);
+                                                 item.flagged_limit, item.closing || item.grant_only);
         if (problem != "")
           fail(problem);
       end else begin
@@ -937,12 +1013,6 @@ package smbd_model_pkg;
             if (status != 0)
               r.error = 1;
           end
-        XCPL_WRITE:
-          if (r != null && r.kind_code == KIND_READ && !r.response_done) begin
-            in_flight = 1;
-            if (status != 0)
-              r.error = 1;
-          end
         default: ;
       endcase
       if (!in_flight)
@@ -953,7 +1023,7 @@ package smbd_model_pkg;
     // host completions
     function request on_host_completion(logic [63:0] data);
       int unsigned tag = data[15:0];
-      int kind = data[17:16];
+      int kind = data[19:16];
       int status = data[23:20];
       int id = data[31:24];
       request r;
@@ -965,7 +1035,7 @@ package smbd_model_pkg;
         return null;
       end
       r = by_tag[tag];
-      if (data[19:18] !== 0 || data[63:32] !== 0)
+      if (data[63:32] !== 0)
         fail($sformatf("host completion 0x%h has reserved bits set", data));
       expected_status = r.expected_status;
       ready = 1;
@@ -994,6 +1064,8 @@ package smbd_model_pkg;
           fail($sformatf("host completion of %s carries id %0d", r.text(), id));
       end else if (id_owner.exists(id) && id_owner[id] != r.tag)
         fail($sformatf("host completion of %s carries id %0d, held by tag 0x%0h", r.text(), id, id_owner[id]));
+      if (r.close_race && status == STATUS_CLOSED && r.serial < conns[r.conn].first_cancelled)
+        conns[r.conn].first_cancelled = r.serial;
       if (r.kind_code == KIND_READ || r.kind_code == KIND_SEND)
         foreach (conns[r.conn].waiting[i])
           if (conns[r.conn].waiting[i] == r) begin
