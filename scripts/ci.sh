@@ -1,0 +1,51 @@
+#!/bin/bash
+# continuous integration steps, each counted as one test; every step runs even after a failure
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "-- $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "-- $name: FAIL"
+  fi
+}
+
+design=peafowl_smbd
+config=signoff/$design.toml
+placed=build/$design/place/$design.def
+
+# function: lock, design and bench (and mutants and coverage once they are in the list)
+step function signoff run $config --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out build/ci/function
+
+# the flow through placement, and what must hold of it
+step placement make place
+step flow-gates make flow-gates
+step equivalence make equiv
+step early signoff run $config --early $placed --out build/ci/early
+step floorplan make check
+
+# the project's own checks on the RTL and the placed netlist
+step xcheck make xcheck
+step slvt make slvt
+step scan-shift make scan-sim
+
+# each own check fails on its bad input
+step check-cases make check-cases
+step checks-cases make checks-cases
+
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+test $failed -eq 0
