@@ -22,8 +22,9 @@ source $::env(STAGE_DIR)/pins.tcl
 # power grid
 source $::env(FLOW_DIR)/pdn.tcl
 
-# scan flops
+# scan flops, whose supply pins are joined again because they replace cells
 source $::env(FLOW_DIR)/scan_swap.tcl
+global_connect
 
 report_design_area
 write_db $::env(STAGE_DIR)/$::env(DESIGN).odb

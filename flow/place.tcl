@@ -21,6 +21,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# lockup latch and repair buffers on the supplies
+global_connect
+
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/reports.tcl
 

@@ -71,7 +71,33 @@ foreach line $setup {
     lappend objects {}
   }
 }
-set warnings [lmap warning $warnings names $objects {
+# the asynchronous reset has no input delay by design: it is bounded by set_max_delay instead,
+# which the check confirms from a timed path before it lets the port go
+set asynchronous_inputs {core_rst_n}
+set kept_warnings {}
+set kept_objects {}
+foreach warning $warnings names $objects {
+  if {[string match "*missing set_input_delay*" $warning]} {
+    set unbounded {}
+    foreach name $names {
+      set bounded 0
+      if {$name in $asynchronous_inputs} {
+        sta::redirect_string_begin
+        report_checks -from [get_ports $name] -path_delay max -format full
+        set path [sta::redirect_string_end]
+        set bounded [regexp {max_delay} $path]
+      }
+      if {!$bounded} {
+        lappend unbounded $name
+      }
+    }
+    if {[llength $unbounded] == 0} continue
+    set names $unbounded
+  }
+  lappend kept_warnings $warning
+  lappend kept_objects $names
+}
+set warnings [lmap warning $kept_warnings names $kept_objects {
   expr {[llength $names] ? "$warning ([first $names 3])" : $warning}
 }]
 set report [open $reports/check_setup_$mode.rpt w]
