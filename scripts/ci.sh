@@ -25,8 +25,8 @@ design=peafowl_smbd
 config=signoff/$design.toml
 placed=build/$design/place/$design.def
 
-# function: lock, design and bench (and mutants and coverage once they are in the list)
-step function signoff run $config --only "${CI_FUNCTION_CHECKS:-lock,design,bench}" --out build/ci/function
+# function: lock, design, bench, coverage and mutants
+step function signoff run $config --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 
 # the flow through placement, and what must hold of it
 step placement make place
