@@ -16,3 +16,28 @@ $(FLOORPLAN)/$(DESIGN).def: $(FLOORPLAN)/inputs.sha256
 $(PLACE)/$(DESIGN).def: $(PLACE)/inputs.sha256
 	STAGE_DIR=$(@D) START_DB=$(FLOORPLAN)/$(DESIGN).odb \
 	  laypnr -exit flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+
+# laypnr leaves nets under case analysis (scan_en) out of repair_design unless told
+export REPAIR_DESIGN_ARGS := -case_ports
+
+# laypnr's own options: the tree's skew and slew bounds, and extraction that keeps a layout with shorts
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_sink_slew $(CTS_MAX_SLEW) -no_inverters
+export EXTRACT_ARGS := -allow_connection_faults
+
+# spares, clock tree and repair in func, then hold repair in shift: laypnr, one session each
+$(CTS)/$(DESIGN).def: $(CTS)/inputs.sha256
+	STAGE_DIR=$(@D) START_DB=$(PLACE)/$(DESIGN).odb \
+	  laypnr -exit flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	STAGE_DIR=$(@D) laypnr -exit flow/cts_shift.tcl > $(@D)/cts_shift.log 2>&1 || { tail -20 $(@D)/cts_shift.log; exit 1; }
+
+# global route, repair on its parasitics, detailed route and routed timing: laypnr
+$(ROUTE)/$(DESIGN).def: $(ROUTE)/inputs.sha256
+	STAGE_DIR=$(@D) START_DB=$(CTS)/$(DESIGN).odb POST_ROUTE_TCL=$(CURDIR)/tools/post_route.tcl \
+	  laypnr -exit flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
+	STAGE_DIR=$(@D) POST_ROUTE_SHIFT_TCL=$(CURDIR)/tools/post_route_shift.tcl \
+	  laypnr -exit flow/route_shift.tcl > $(@D)/route_shift.log 2>&1 || { tail -20 $(@D)/route_shift.log; exit 1; }
+
+# fillers and the final database, DEF and netlist: laypnr
+$(FINAL)/$(DESIGN).def: $(FINAL)/inputs.sha256
+	STAGE_DIR=$(@D) START_DB=$(ROUTE)/$(DESIGN).odb \
+	  laypnr -exit flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
