@@ -2,6 +2,7 @@ include flow/config.mk
 
 BUILD ?= build/$(DESIGN)
 PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 export FLOW_DIR := $(CURDIR)/flow
 export SDC_FUNC := $(CURDIR)/constraints/func.sdc
 export SDC_SHIFT := $(CURDIR)/constraints/shift.sdc
@@ -16,19 +17,27 @@ CELL_LIBS := $(foreach vt,$(VT_FLAVOURS:%=%VT),$(addprefix $(LIB_DIR)/asap7sc7p5
   OA_$(vt)_$(LIB_CORNER)_nldm_211120.lib.gz SIMPLE_$(vt)_$(LIB_CORNER)_nldm_211120.lib.gz \
   SEQ_$(vt)_$(LIB_CORNER)_nldm_220123.lib))
 export LIB_FILES := $(CELL_LIBS) $(MACROS:%=$(LIB_DIR)/%.lib)
+export FAST_LIB_FILES := $(subst _$(LIB_CORNER)_,_FF_,$(CELL_LIBS)) $(MACROS:%=$(LIB_DIR)/%.lib)
 export LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
   $(VT_FLAVOURS:%=$(LEF_DIR)/asap7sc7p5t_28_%_1x_220121a.lef) $(MACROS:%=$(LEF_DIR)/%.lef)
 
 SYNTH := $(BUILD)/synth
 FLOORPLAN := $(BUILD)/floorplan
 PLACE := $(BUILD)/place
+CTS := $(BUILD)/cts
+ROUTE := $(BUILD)/route
+FINAL := $(BUILD)/final
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
-.PHONY: all synth floorplan place check check-cases clean FORCE
-all: place check
+.PHONY: all synth floorplan place cts route final signoff check check-cases clean FORCE
+all: final check
 
 synth: $(SYNTH)/$(DESIGN).v
 floorplan: $(FLOORPLAN)/$(DESIGN).def
 place: $(PLACE)/$(DESIGN).def $(PLACE)/$(DESIGN).png
+cts: $(CTS)/$(DESIGN).def
+route: $(ROUTE)/$(DESIGN).def
+final: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png
 
 # A stage runs again only when the hash of its inputs and settings changes. The hash file is
 # rewritten, and so made newer than the stage's outputs, only when its content differs.
@@ -49,11 +58,34 @@ $(FLOORPLAN)/inputs.sha256: $(SYNTH)/$(DESIGN).v $(SDC_FUNC) $(wildcard flow/*.t
 $(PLACE)/inputs.sha256: $(FLOORPLAN)/$(DESIGN).def $(SDC_FUNC) $(wildcard flow/*.tcl) $(CONFIG_FILES) FORCE
 	$(call hash_inputs,"$(LIB_FILES)")
 
+$(CTS)/inputs.sha256: $(PLACE)/$(DESIGN).def $(SDC_FUNC) $(SDC_SHIFT) $(wildcard flow/*.tcl) $(CONFIG_FILES) FORCE
+	$(call hash_inputs,"$(LIB_FILES)" "$(FAST_LIB_FILES)")
+
+$(ROUTE)/inputs.sha256: $(CTS)/$(DESIGN).def $(SDC_FUNC) $(SDC_SHIFT) $(wildcard flow/*.tcl) tools/post_route.tcl tools/post_route_shift.tcl $(CONFIG_FILES) FORCE
+	$(call hash_inputs,"$(LIB_FILES)" "$(FAST_LIB_FILES)")
+
+$(FINAL)/inputs.sha256: $(ROUTE)/$(DESIGN).def flow/finish.tcl flow/stream.py $(CONFIG_FILES) FORCE
+	$(call hash_inputs,"$(LEF_FILES)" "$(GDS_FILES)")
+
 include tools/flow.mk
 
-# picture of the placed block, drawn by OpenROAD from the DEF
+# pictures of the placed and the routed block, drawn by OpenROAD from the DEF
 $(PLACE)/$(DESIGN).png: $(PLACE)/$(DESIGN).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE=$@ openroad -no_init -exit flow/picture.tcl > $(PLACE)/picture.log 2>&1
+
+$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE=$@ RESOLUTION=$(PICTURE_RESOLUTION) \
+	  openroad -no_init -exit flow/picture.tcl > $(FINAL)/picture.log 2>&1
+
+# layout: the routed DEF with the kit's cell layouts; the SRAMs have no GDS and stay black boxes
+export GDS_FILES := $(VT_FLAVOURS:%=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds)
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/stream.py
+	$(KLAYOUT_PYTHON) flow/stream.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) \
+	  --gds $(GDS_FILES) -o $@ > $(FINAL)/stream.log 2>&1 || { tail -20 $(FINAL)/stream.log; exit 1; }
+
+# the whole sign-off, one run at a time; it took 87 minutes here, with most of the memory
+signoff: final
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
 
 # floorplan and scan targets on the placed block
 check: $(PLACE)/$(DESIGN).def
@@ -77,3 +109,8 @@ FORCE:
 
 # the project's own checks beside sign-off
 -include tools/checks.mk
+
+# continuous integration, the README's test command
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -10,8 +10,8 @@ export VT_FLAVOURS = R L SL
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDF* DHL* DLL*
 
 # floorplan: bounding box of the L, its core margin, and the grids that macros snap to
-export BOX_WIDTH = 351.972
-export BOX_HEIGHT = 234.9
+export BOX_WIDTH = 345.492
+export BOX_HEIGHT = 230.04
 export CORE_MARGIN = 2.16
 export MACRO_GRID_X = 0.432
 export MACRO_GRID_Y = 2.16
@@ -36,6 +36,8 @@ export PIN_LAYERS_HORIZONTAL_EDGE = M5 M7
 export BUMP_PITCH = 50.0
 export BUMP_PAD = 16.0
 export M7_STRAP_PITCH = 10.8
+# M7 has 0.74 ohm/um at its 0.544 um width, so M8 straps stand four times as dense as the bumps
+export M8_STRAP_PITCH = 12.5
 export SRAM_GRID_HALO = 1.08
 
 # scan
@@ -47,3 +49,32 @@ export LOCKUP_LATCH = DLLx1_ASAP7_75t_R
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
+
+# clock tree: a BUFx12 tree estimated on M5, skew held to what the port registers allow
+export MIN_CLOCK_LAYER = M4
+export CLOCK_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx12_ASAP7_75t_L
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 45
+# routed leaf nets of 36 registers reached 75 ps at SS against 36 estimated, so the clusters are smaller
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 20
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_SETUP_MARGIN = 20
+export HOLD_MARGIN = 15
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# routing: capacity cut on each layer, from the congestion map of the placed block
+# M6 held 51 of the 76 tracks of overflow that global routing left at 0.2
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.1 M7 0.2
+export ROUTE_CONGESTION_ITERATIONS = 100
+export ROUTE_SETUP_MARGIN = 20
+export ROUTED_CLOCK_SLEW = 50
+
+# final
+export FILL_CELLS = FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
+export PICTURE_RESOLUTION = 0.75

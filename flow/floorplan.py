@@ -97,8 +97,10 @@ class Floorplan:
         table_left = snap_up(credit_right + bank_w + 2 * halo + 2.0, self.grid_x)
         table_right = snap_up(table_left + table_w + table_channel, self.grid_x)
         table_y = snap_up(m + halo, self.grid_y)
+        # both MY: on the 0.432 um grid an R0 regfile has M3 and M5 tracks over its 24 nm pins, and
+        # the router's vias there come within spacing of the macro's M4 supply pins
         slots.append(("fakeregfile_128x64", "u_req_table", table_left, table_y, "MY"))
-        slots.append(("fakeregfile_128x64", "u_req_table", table_right, table_y, "R0"))
+        slots.append(("fakeregfile_128x64", "u_req_table", table_right, table_y, "MY"))
 
         # descriptor banks against the east edge: two pairs, each around its own channel
         desc_channel = float(setting("DESC_CHANNEL", "10.0"))

@@ -12,8 +12,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # M6 and M8 run the same way, so sparse M7 straps carry the current between them
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch $::env(M7_STRAP_PITCH) -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$::env(BUMP_PITCH) / 2 - 1.6}] \
-  -pitch $::env(BUMP_PITCH) -offset [expr {$::env(BUMP_PITCH) / 4}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$::env(M8_STRAP_PITCH) / 2 - 1.6}] \
+  -pitch $::env(M8_STRAP_PITCH) -offset [expr {$::env(M8_STRAP_PITCH) / 4}]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$::env(BUMP_PITCH) / 2 - 1.6}] \
   -pitch $::env(BUMP_PITCH) -offset [expr {$::env(BUMP_PITCH) / 4}]
 
@@ -26,10 +26,18 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: straps on M5 over each macro join its M4 supply pins to the core's M6
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram.* fakeregfile.*} \
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram.*} \
   -halo "$::env(SRAM_GRID_HALO) $::env(SRAM_GRID_HALO)" -grid_over_boundary
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+
+# the register files are 8.36 um wide, so that pitch gave them three straps a rail and a fifth of
+# a 256x128's vias, and they read 2.5 times the other macros' drop: their straps are three times denser
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells {fakeregfile.*} \
+  -halo "$::env(SRAM_GRID_HALO) $::env(SRAM_GRID_HALO)" -grid_over_boundary
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 0.9 -offset 0.45
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
 
 pdngen

@@ -11,4 +11,5 @@ foreach name {VDD VSS} {
     odb::dbSWire_destroy $wire
   }
 }
-save_image -resolution 0.25 $::env(IMAGE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
+save_image -resolution $resolution $::env(IMAGE)

@@ -2,12 +2,18 @@ Runs
 ====
 
 Each row is one run of the flow, on the netlist and settings that its record
-names. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
-10% on the SRAMs, by placement parasitics and ideal clocks, so it is an
-estimate: the SRAMs have only a typical view, and the clock tree is not built.
-Hold is given for information only, because it is repaired after the clock
-tree. Overflow is that of a trial global route after placement. No detailed
-route has been run, so there is no DRC count yet.
+names. Timing is with 5% derates and 10% on the SRAMs, which have only a
+typical view, so every figure is an estimate. Up to placement it is at the
+slow corner (SS, 0.63 V, 100 C) by placement parasitics and ideal clocks, and
+hold is given for information only, because it is repaired after the clock
+tree. Overflow is that of a trial global route after placement. For routed
+runs, timing is the flow's own report after routing, functional mode, SS and
+FF together, and overflow is what the global route left before detailed
+routing. The DRC column gives the router's markers after its last pass, not
+counting the notch markers described in *first routes*, and the shorts that
+extraction found. Rows marked sign-off give the command's own figures: setup
+and hold at the worst corner of both modes, and its DRC count. Sign-off counts
+cell area without taps.
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +50,85 @@ route has been run, so there is no DRC count yet.
      - 0 tracks (6 rounds)
      - not run
      - 12,506 cells, 21,438 macros
+   * - 16 read slots, box 345.492 x 230.04 um, request table MY and R0
+       (`first routes <first_route.rst>`_, run 1)
+     - detailed route, stopped at extraction
+     - not extracted
+     - not extracted
+     - not extracted
+     - 70 tracks
+     - 356 markers, 85 shorts
+     - not written
+   * - as run 1, delay cells for hold, request-table channel 14 um
+       (`first routes <first_route.rst>`_, run 2)
+     - detailed route
+     - +21.4
+     - 0
+     - +13.0
+     - not kept
+     - 360 markers, 85 shorts
+     - 11,940 cells, 21,438 macros
+   * - both request-table banks MY, channel 6 um
+       (`first routes <first_route.rst>`_, run 3)
+     - GDS
+     - +16.0
+     - 0
+     - +15.0
+     - not kept
+     - 0 markers
+     - 11,848 cells, 21,438 macros
+   * - run 3, whole sign-off (`first sign-off <first_signoff.rst>`_)
+     - sign-off, FAIL
+     - -1.5
+     - -1.5
+     - +11.5
+     - not kept
+     - 0 router, 0 DRC
+     - 11,558 cells, 21,438 macros
+   * - port buffers, smaller clock clusters, repair margins
+       (`first sign-off <first_signoff.rst>`_, run 4)
+     - detailed route
+     - -5.1
+     - -6.0
+     - +9.0
+     - not kept
+     - 0 markers
+     - 12,147 cells, 21,438 macros
+   * - run 4 with timing repair on extracted wires
+       (`first sign-off <first_signoff.rst>`_, run 5)
+     - GDS
+     - +21.2
+     - 0
+     - +13.8
+     - not kept
+     - 0 markers
+     - 12,167 cells, 21,438 macros
+   * - denser M8, own SRAM clock buffers, scan_en tree repaired
+       (`first sign-off <first_signoff.rst>`_, run 8)
+     - GDS
+     - +22.4
+     - 0
+     - +9.8
+     - 76 tracks
+     - 0 markers
+     - 12,062 cells, 21,438 macros
+   * - M6 adjustment 0.1 (`first sign-off <first_signoff.rst>`_, run 9)
+     - GDS
+     - +43.0
+     - 0
+     - +10.4
+     - 9 tracks
+     - 0 markers
+     - 12,049 cells, 21,438 macros
+   * - run 9 with shift-mode hold repair after routing
+       (`first sign-off <first_signoff.rst>`_, run 10)
+     - GDS
+     - +36.4 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 9 tracks
+     - 0 markers
+     - 12,078 cells, 21,438 macros
 
 Cell area counts standard cells, taps and end caps. The stand-in netlist is a
 scratch design with the real ports and macros and generated logic, used only
