@@ -17,9 +17,9 @@ The outline is sized so that the synthesized cells and the macros fill 53% of
 the L's core. The area is taken from the cells' LEF footprints, as sign-off
 counts utilization. ``floorplan.py --size-for AREA`` gives the bounding box
 for an area, 3:2 wide and on the row grid, and the result is written into
-``BOX_WIDTH`` and ``BOX_HEIGHT``. The figures below are from the run *first
-placement* (see the runs table). The outline is set again from the measured
-area at RTL freeze and then held.
+``BOX_WIDTH`` and ``BOX_HEIGHT``. The figures below are the outline fixed at
+RTL freeze (runs/rtl_freeze.rst), from the 16-slot netlist, and it is held
+from then on.
 
 .. list-table::
    :header-rows: 1
@@ -27,17 +27,17 @@ area at RTL freeze and then held.
    * - item
      - value
    * - bounding box
-     - 351.972 x 234.9 um
+     - 345.492 x 230.04 um
    * - inside corner of the notch
-     - (175.986, 117.45) um, half the width and half the height
+     - (172.746, 115.02) um, half the width and half the height
    * - core margin
      - 2.16 um on every edge, the inner edges of the L included
    * - core area of the L
-     - 59,492 um2
+     - 57,140 um2
    * - synthesized cells and macros
-     - 31,479 um2 (macros 21,438 um2), 52.9% of the core
+     - 30,281 um2 (macros 21,438 um2), 53.0% of the core
    * - placed cells, taps and macros
-     - 57.1% of the core
+     - 56.7% of the core
 
 The corner of the notch lies on the site grid (0.054 um) and on the row grid
 (0.27 um), because the box is a whole number of double sites wide and of
@@ -79,8 +79,8 @@ Rows are cut 2.16 um from every macro, and no cell may stand in that halo.
    * - request table (``u_req_table``)
      - fakeregfile_128x64
      - 2
-     - on the south edge east of the credit banks, facing a 6 um channel
-     - MY, R0
+     - on the south edge east of the credit banks, 6 um apart, pins east
+     - MY, MY
    * - descriptor banks (``u_desc_unit``)
      - fakeram_256x128
      - 4
@@ -188,15 +188,19 @@ Power grid
    * - M8
      - mesh, horizontal
      - 1.6
-     - 50, VDD and VSS 25 apart
+     - 12.5, VDD and VSS 6.25 apart
    * - M9
      - mesh, vertical, supply pins of the block
      - 1.6
      - 50, VDD and VSS 25 apart
-   * - M5 over each SRAM
+   * - M5 over each 256x128 and 64x256 SRAM
      - straps joining the macro's M4 supply pins to M6
      - 0.12
      - 2.7
+   * - M5 over each register file
+     - the same, denser on the 8.36 um wide macro
+     - 0.12
+     - 0.9
 
 M6 and M8 run the same way, so the M7 straps carry the current between them.
 Vias from M6 to M7 are cut at a 0.078 um pitch and from M8 to M9 at
