@@ -129,6 +129,15 @@ cell area without taps.
      - 9 tracks
      - 0 markers
      - 12,078 cells, 21,438 macros
+   * - rebuilt by ``make`` from commit 05d032e, register-file straps three
+       times denser (`second sign-off <second_signoff.rst>`_, run 11)
+     - GDS, whole sign-off
+     - +3.0 (sign-off)
+     - 0
+     - +8.3 (sign-off, FF)
+     - 35 tracks
+     - 0 markers, DRC 0, LVS clean
+     - 11,750 cells, 21,438 macros
 
 Cell area counts standard cells, taps and end caps. The stand-in netlist is a
 scratch design with the real ports and macros and generated logic, used only
