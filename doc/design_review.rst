@@ -171,13 +171,13 @@ Third review
      - high
      - CLOSE with a release in flight only marks the connection closed; the
        release-next cancels from the link onward
-     - credit unit change; no testbench case yet
+     - ``messages`` (CLOSE from 12 cycles before to 11 after the grant)
    * - F2
      - OPEN reaches C0 while CLOSE's cancel chain still runs, drops the
        remaining parked sends, and their ids and slots are never freed.
      - high
      - OPEN changes nothing while sends are parked or a release is in flight
-     - credit unit change; no testbench case yet
+     - ``messages``
    * - F3
      - A fabric reset while the core holds a CLOSE: the next core-register
        transfer takes the CLOSE's acknowledge, and its write is lost.
@@ -185,7 +185,7 @@ Third review
      - the core copies the command when it takes it, a tag is echoed with the
        acknowledge, and the fabric waits for the core's busy level after its
        reset
-     - register file change; no testbench case yet
+     - ``fabric_reset``
    * - F4
      - A cancelled READ's id is reused while its RDMA writes are still in the
        transport; a late write error marks the new READ failed.
@@ -193,13 +193,13 @@ Third review
      - the transport reports only signalled work requests; an unsignalled
        write's error fails the queue pair and shows in the next signalled
        one
-     - completion unit change
+     - ``errors`` (kind-0 and kind-3 completions are stale)
    * - F5
      - A failed header-only send reports request id 0, which a live READ can
        hold.
      - medium
      - as F4: header-only sends are unsignalled and never reported
-     - completion unit change
+     - ``errors``
    * - F6
      - 300 malformed SENDs while storage waits for a READ: their credits come
        back at once but their order entries stay, and the 256-entry order
@@ -228,7 +228,7 @@ Third review
      - medium
      - a fragment bit in the entry holds header-only messages back until the
        next send leaves
-     - credit unit change; no testbench case yet
+     - ``credits`` (a POST and headers between two fragments)
    * - F10
      - The plan's bank-spacing rule, the contention table and the pipeline
        model each state a different stall.
@@ -241,13 +241,13 @@ Third review
        kind and looks like a rejected READ, WRITE or SEND.
      - low
      - the completion carries the whole four-bit kind
-     - ingress and completion unit change
+     - ``errors`` (kinds 4 to 15)
    * - F12
      - A 96-byte fragment with RemainingDataLength 131,071 exceeds the
        smallest fragmented size a client may negotiate.
      - low
      - SENDs whose body and remaining lengths exceed 131,072 are rejected
-     - ingress change
+     - ``segments`` (131,072 accepted, 131,073 rejected)
    * - F13
      - A READ of 8 and 0 bytes: a beat kept for a next segment that is never
        offered.
@@ -260,7 +260,7 @@ Third review
        request offset.
      - low
      - such requests are rejected
-     - ingress change
+     - ``segments`` (2^32 - 1 accepted, 2^32 rejected)
    * - F15
      - The plan still gave 32 read slots after 16 were chosen, and the
        outline came from the 32-slot netlist.
