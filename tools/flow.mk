@@ -41,3 +41,11 @@ $(ROUTE)/$(DESIGN).def: $(ROUTE)/inputs.sha256
 $(FINAL)/$(DESIGN).def: $(FINAL)/inputs.sha256
 	STAGE_DIR=$(@D) START_DB=$(ROUTE)/$(DESIGN).odb \
 	  laypnr -exit flow/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
+
+# the tools that the flow and the own checks run, each of which must be installed
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr eqcheck poppy openroad yosys verilator; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools present"
