@@ -25,6 +25,9 @@ design=peafowl_smbd
 config=signoff/$design.toml
 placed=build/$design/place/$design.def
 
+# every tool that the steps below run is installed
+step tools make tools-present
+
 # function: lock, design, bench, coverage and mutants
 step function signoff run $config --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 
