@@ -142,3 +142,6 @@ cell area without taps.
 Cell area counts standard cells, taps and end caps. The stand-in netlist is a
 scratch design with the real ports and macros and generated logic, used only
 while the units were being written. It is not kept in the repository.
+
+``signoff.csv`` holds the main figures of the second sign-off, written by the
+sign-off command's ``--record`` option; its later runs are held to them.
