@@ -131,6 +131,15 @@ all three macros in ``macros/``. Each macro has a typical-corner Liberty view
 only, so timing through macros carries a 10% derate and every figure that
 rests on them is an estimate.
 
+The Liberty views charge 1.345 pJ on every rising and every falling clock
+edge whatever the enables, which is about 2.7 mW for a clock pin that runs
+every cycle at 1.0 GHz. In the second sign-off, with free-running macro
+clocks, the block drew 121.1 mW, 99.0 mW of it in the macros, and the static
+IR drop was 2.52% on VDD and 3.77% on VSS against a 2% limit. Each macro
+clock pin is therefore driven through an integrated clock gate that opens
+only in a cycle in which that port is accessed, so clock power in the macros
+follows their access rate.
+
 Clocks, resets and modes
 ------------------------
 

@@ -24,6 +24,16 @@ Every block port is registered next to its pins: inputs are taken into a
 register (or a two-entry skid buffer for a valid/ready input) before any logic,
 and outputs leave from a register.
 
+Every SRAM macro is reached through a wrapper (``sram_sp_256x128``,
+``sram_sp_64x256``, ``sram_2p_128x64``) that passes the clock to the macro
+through ``clock_gate``. The single-port wrappers gate the clock with
+``enable``, and the two-port wrapper gates the read clock with
+``read_enable`` and the write clock with ``write_enable``, so a macro sees a
+clock edge only in a cycle in which it is accessed and its read data holds
+between reads. The gates' test enable is tied to 0, because no macro is on a
+scan chain. A unit takes a bank's read data only in the cycle after a read of
+that bank.
+
 Request table (``req_table``)
 -----------------------------
 

@@ -7,8 +7,18 @@ module sram_sp_64x256 (
   output logic [255:0] read_data
 );
 
+  logic macro_clk;
+
+  // the macro charges its clock energy on every edge, enabled or not, so its clock runs only with enable
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
