@@ -383,5 +383,10 @@ invariant "parked sends are the ones not yet sent"
 
 -- deadlock
 
+-- both sides out of credit with no grant on the way: nothing can ever be sent
+invariant "credit deadlock"
+  server.credits + client.credits + in_flight_grants(to_client) + in_flight_grants(to_server) > 0
+  | server.sent = SENDS & client.work = 0;
+
 liveness "all work completes"
   server.sent = SENDS & client.work = 0 & to_server.length = 0 & to_client.length = 0;

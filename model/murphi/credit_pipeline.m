@@ -1,25 +1,32 @@
 const
   REREAD : true;
-  FULL_STALL : true;
-  FORWARD_DEPTH : 3;
-  BUFFER_FORWARD : true;
+  BANK_SPACING : true;
+  WRITEBACK_STALL : true;
+  FORWARD_DEPTH : 2;
+  SCHEDULER_STALL : true;
 
-  CONNECTIONS : 3;
+  CONNECTIONS : 2;
+  BANKS : 2;
   IDS : 2;
   POSTS : 1;
+  CLIENT_CREDITS : 2;
+  REQUESTED : 2;
+  QUEUE_DEPTH : 4;
   CHECK_PROGRESS : true;
 
 type
   connection : 0..CONNECTIONS-1;
-  bank_index : 0..1;
+  bank_index : 0..BANKS-1;
   request_id : 0..IDS-1;
   id_count : 0..IDS;
-  credit_count : 0..IDS;
+  count : 0..3;
   post_count : 0..POSTS;
-  age : 0..2;
-  queue_index : 0..IDS-1;
+  queue_index : 0..QUEUE_DEPTH-1;
+  queue_count : 0..QUEUE_DEPTH;
+  list_index : 0..IDS-1;
 
   kind : enum { RELEASE_NEXT, HEADER, POST, SEND };
+  outcome_kind : enum { NO_OUTCOME, SEND_OUT, HEADER_OUT, REREAD_OUT };
 
   operation : record
     kind : kind;
@@ -29,10 +36,11 @@ type
   end;
 
   entry : record
-    credits : credit_count;
-    posted : post_count;
+    credits : count;
+    posted : count;
+    granted : count;
     parked : boolean;
-    releasing : boolean;
+    inflight : boolean;
     head : request_id;
     tail : request_id;
   end;
@@ -43,14 +51,34 @@ type
     data : entry;
   end;
 
-  result : record
+  outcome : record
+    kind : outcome_kind;
+    chain : boolean;
+    conn : connection;
+    id : request_id;
+    grant : count;
+    link : request_id;
+  end;
+
+  result_stage : record
+    valid : boolean;
+    conn : connection;
+    data : entry;
+    link_write : boolean;
+    link_owner : request_id;
+    link_target : request_id;
+    out : outcome;
+  end;
+
+  history_stage : record
     valid : boolean;
     conn : connection;
     data : entry;
   end;
 
-  link_read : record
-    step : 0..3;
+  next_stage : record
+    full : boolean;
+    conn : connection;
     id : request_id;
     link : request_id;
   end;
@@ -62,84 +90,153 @@ type
   end;
 
   reference : record
-    credits : credit_count;
-    posted : post_count;
+    credits : count;
+    posted : count;
+    granted : count;
     releasing : boolean;
     released : request_id;
-    queue : array [queue_index] of request_id;
+    list : array [list_index] of request_id;
     length : id_count;
   end;
 
-  send_state : enum { UNUSED, ACCEPTED, RELEASED };
+  send_state : enum { UNUSED, ACCEPTED, DECIDED, LEFT };
 
 var
   bank : array [connection] of entry;
+  link : array [request_id] of request_id;
   c1 : stage;
   c2 : stage;
   c3 : stage;
-  buffer : array [bank_index] of result;
-  recent : array [age] of result;
-  link : array [request_id] of request_id;
-  path : array [connection] of link_read;
+  result : result_stage;
+  history : history_stage;
+  lookup1 : outcome;
+  lookup2 : outcome;
+  queue : array [queue_index] of outcome;
+  queued : queue_count;
+  next : next_stage;
+  reserved : queue_count;
 
   header_in : input;
   post_in : input;
   send_in : input;
   posts_left : post_count;
   next_id : id_count;
+  client : array [connection] of count;
 
   model : array [connection] of reference;
   sends : array [request_id] of send_state;
   position : array [request_id] of id_count;
   accepted : array [connection] of id_count;
-  released : array [connection] of id_count;
-  offered : array [connection] of id_count;
-  granted : array [connection] of id_count;
+  left : array [connection] of id_count;
 
 function bank_of(c : connection) : bank_index;
 begin
-  return c % 2;
+  return c % BANKS;
 end;
 
--- reference model, one operation at a time in acceptance order
-
-procedure model_release(c : connection);
+function grant_of(posted : count; granted : count) : count;
 begin
-  if model[c].credits > 0 & model[c].length > 0 & !model[c].releasing then
-    model[c].released := model[c].queue[0];
-    for i : queue_index do
-      if i + 1 < model[c].length then
-        model[c].queue[i] := model[c].queue[i + 1];
-      end;
-    end;
-    model[c].length := model[c].length - 1;
-    undefine model[c].queue[model[c].length];
-    model[c].credits := model[c].credits - 1;
-    model[c].releasing := true;
+  if posted <= granted | REQUESTED <= granted then
+    return 0;
   end;
+  if posted < REQUESTED then
+    return posted - granted;
+  end;
+  return REQUESTED - granted;
 end;
 
-procedure model_apply(op : operation);
+function add(a : count; b : count) : count;
+begin
+  if a + b > 3 then
+    return 3;
+  end;
+  return a + b;
+end;
+
+function take(a : count) : count;
+begin
+  if a = 0 then
+    return 0;
+  end;
+  return a - 1;
+end;
+
+function active(c : connection) : boolean;
+begin
+  return (c1.valid & c1.op.conn = c) | (c2.valid & c2.op.conn = c)
+       | (c3.valid & c3.op.conn = c) | (result.valid & result.conn = c);
+end;
+
+-- reference, one operation at a time in acceptance order
+
+procedure model_apply(op : operation; var out : outcome);
 var c : connection;
+    g : count;
+    retry : boolean;
 begin
   c := op.conn;
+  undefine out;
+  out.kind := NO_OUTCOME;
+  out.conn := c;
+  retry := false;
+
   switch op.kind
-  case RELEASE_NEXT:
-    model[c].releasing := false;
-    undefine model[c].released;
   case HEADER:
-    model[c].credits := model[c].credits + 1;
+    model[c].credits := add(model[c].credits, 1);
+    model[c].posted := take(model[c].posted);
+    model[c].granted := take(model[c].granted);
   case POST:
-    model[c].posted := model[c].posted + 1;
+    model[c].posted := add(model[c].posted, 1);
   case SEND:
     if model[c].length = 0 & !model[c].releasing & model[c].credits > 0 then
-      model[c].credits := model[c].credits - 1;
+      out.kind := SEND_OUT;
+      out.chain := false;
+      out.id := op.id;
     else
-      model[c].queue[model[c].length] := op.id;
+      model[c].list[model[c].length] := op.id;
       model[c].length := model[c].length + 1;
     end;
+  case RELEASE_NEXT:
+    assert model[c].releasing & model[c].released = op.id "release-next without its release";
+    if op.link = op.id & model[c].length > 0 then
+      retry := true;
+      out.kind := REREAD_OUT;
+      out.chain := true;
+      out.id := op.id;
+      out.grant := 0;
+    else
+      assert op.link = op.id | op.link = model[c].list[0] "release-next carries a wrong link";
+      model[c].releasing := false;
+      undefine model[c].released;
+    end;
   end;
-  model_release(c);
+
+  g := grant_of(model[c].posted, model[c].granted);
+  if !retry & out.kind = NO_OUTCOME & model[c].credits > 0 then
+    if model[c].length > 0 & !model[c].releasing then
+      out.kind := SEND_OUT;
+      out.chain := true;
+      out.id := model[c].list[0];
+      model[c].released := model[c].list[0];
+      for i : list_index do
+        if i + 1 < model[c].length then
+          model[c].list[i] := model[c].list[i + 1];
+        end;
+      end;
+      model[c].length := model[c].length - 1;
+      undefine model[c].list[model[c].length];
+      model[c].releasing := true;
+    elsif model[c].length = 0 & !model[c].releasing & op.kind != SEND & g > 0 then
+      out.kind := HEADER_OUT;
+      out.chain := false;
+      out.id := 0;
+    end;
+  end;
+  if out.kind = SEND_OUT | out.kind = HEADER_OUT then
+    out.grant := g;
+    model[c].credits := model[c].credits - 1;
+    model[c].granted := model[c].granted + g;
+  end;
 end;
 
 procedure compare(c : connection; e : entry);
@@ -148,43 +245,43 @@ begin
   m := model[c];
   assert e.credits = m.credits "credit count differs from the reference";
   assert e.posted = m.posted "posted count differs from the reference";
-  assert e.releasing = m.releasing "release flag differs from the reference";
+  assert e.granted = m.granted "granted count differs from the reference";
+  assert e.inflight = m.releasing "release flag differs from the reference";
   assert e.parked = (m.length > 0 | m.releasing) "parked flag differs from the reference";
   if e.parked then
     if m.releasing then
       assert e.head = m.released "head differs from the reference";
     else
-      assert e.head = m.queue[0] "head differs from the reference";
+      assert e.head = m.list[0] "head differs from the reference";
     end;
     if m.length > 0 then
-      assert e.tail = m.queue[m.length - 1] "tail differs from the reference";
+      assert e.tail = m.list[m.length - 1] "tail differs from the reference";
     else
       assert e.tail = m.released "tail differs from the reference";
     end;
   end;
 end;
 
-procedure hand_to_scheduler(c : connection; id : request_id);
+procedure compare_outcome(o : outcome; m : outcome);
 begin
-  assert sends[id] = ACCEPTED "send released twice or before it was accepted";
-  assert position[id] = released[c] "sends of one connection released out of order";
-  sends[id] := RELEASED;
-  released[c] := released[c] + 1;
+  assert o.kind = m.kind "outcome differs from the reference";
+  if o.kind != NO_OUTCOME then
+    assert o.chain = m.chain "outcome differs from the reference";
+    assert o.id = m.id "released send differs from the reference";
+    assert o.grant = m.grant "grant differs from the reference";
+  end;
 end;
 
 -- environment
 
--- a connection's grants run at most one ahead of its sends, so credit can
--- arrive before a send and is never short at the end
-
 ruleset c : connection do
   rule "received header offered"
-    !header_in.valid & granted[c] <= offered[c] & granted[c] < IDS
+    !header_in.valid & client[c] > 0
   ==>
   begin
     header_in.valid := true;
     header_in.conn := c;
-    granted[c] := granted[c] + 1;
+    client[c] := client[c] - 1;
   end;
 
   rule "post offered"
@@ -204,211 +301,306 @@ ruleset c : connection do
     send_in.conn := c;
     send_in.id := next_id;
     next_id := next_id + 1;
-    offered[c] := offered[c] + 1;
   end;
 end;
 
--- one core clock cycle
+-- one core clock cycle, send_ready as given
 
-rule "clock"
-  true
-==>
-var e : entry;
-    op : operation;
-    selected : operation;
-    found : boolean;
-    read : array [bank_index] of boolean;
-    produced : result;
-    release : boolean;
-    release_id : request_id;
-    append : boolean;
-    append_at : request_id;
-    append_id : request_id;
-    reread : boolean;
-    c : connection;
-begin
-  undefine produced;
-  produced.valid := false;
-  release := false;
-  append := false;
-  reread := false;
-  undefine release_id;
-  undefine append_at;
-  undefine append_id;
+ruleset ready : boolean do
+  rule "clock"
+    ready | SCHEDULER_STALL
+  ==>
+  var e : entry;
+      op : operation;
+      c : connection;
+      g : count;
+      present : boolean;
+      direct : boolean;
+      reread : boolean;
+      start_release : boolean;
+      header_only : boolean;
+      out : outcome;
+      expected : outcome;
+      link_write : boolean;
+      link_owner : request_id;
+      c2_entry : entry;
+      busy : array [bank_index] of boolean;
+      room : boolean;
+      found : boolean;
+      picked : operation;
+      row : entry;
+      head : outcome;
+      pop : boolean;
+      arriving : outcome;
+      read_link : request_id;
+  begin
+    undefine out;
+    out.kind := NO_OUTCOME;
+    link_write := false;
+    undefine link_owner;
+    undefine e;
+    undefine op;
 
-  -- c3: forward newest first, update, release
-  if c3.valid then
-    op := c3.op;
-    c := op.conn;
-    e := c3.data;
-    found := false;
-    for a : age do
-      if !found & a < FORWARD_DEPTH & recent[a].valid then
-        if recent[a].conn = c then
-          e := recent[a].data;
-          found := true;
+    -- c3: update, decide grant, park and release
+    if c3.valid then
+      op := c3.op;
+      c := op.conn;
+      e := c3.data;
+      direct := false;
+      reread := false;
+
+      switch op.kind
+      case HEADER:
+        e.credits := add(e.credits, 1);
+        e.posted := take(e.posted);
+        e.granted := take(e.granted);
+      case POST:
+        e.posted := add(e.posted, 1);
+      case SEND:
+        if e.parked then
+          link_write := true;
+          link_owner := e.tail;
+          e.tail := op.id;
+        elsif e.credits = 0 then
+          link_write := true;
+          link_owner := op.id;
+          e.parked := true;
+          e.head := op.id;
+          e.tail := op.id;
+        else
+          direct := true;
         end;
-      end;
-    end;
-    if !found & BUFFER_FORWARD & buffer[bank_of(c)].valid then
-      if buffer[bank_of(c)].conn = c then
-        e := buffer[bank_of(c)].data;
-      end;
-    end;
-
-    switch op.kind
-    case RELEASE_NEXT:
-      assert e.releasing & e.parked & e.head = op.id "release-next without its release";
-      if op.link = op.id & e.tail != op.id & REREAD then
-        reread := true;
-      else
-        if op.link = op.id then
+      case RELEASE_NEXT:
+        assert e.inflight & e.parked & e.head = op.id "release-next finds no release in flight";
+        if op.link != op.id then
+          e.head := op.link;
+          e.inflight := false;
+        elsif e.tail = op.id | !REREAD then
           e.parked := false;
+          e.inflight := false;
           undefine e.head;
           undefine e.tail;
         else
-          e.head := op.link;
+          reread := true;
         end;
-        e.releasing := false;
-        model_apply(op);
       end;
-    case HEADER:
-      e.credits := e.credits + 1;
-      model_apply(op);
-    case POST:
-      e.posted := e.posted + 1;
-      model_apply(op);
-    case SEND:
-      if !e.parked & e.credits > 0 then
+
+      g := grant_of(e.posted, e.granted);
+      present := e.credits > 0;
+      start_release := e.parked & !e.inflight & present;
+      header_only := !e.parked & op.kind != SEND & present & g > 0;
+
+      out.conn := c;
+      if start_release then
+        out.kind := SEND_OUT;
+        out.chain := true;
+        out.id := e.head;
+        e.inflight := true;
+      elsif header_only then
+        out.kind := HEADER_OUT;
+        out.chain := false;
+        out.id := 0;
+      elsif direct then
+        out.kind := SEND_OUT;
+        out.chain := false;
+        out.id := op.id;
+      elsif reread then
+        out.kind := REREAD_OUT;
+        out.chain := true;
+        out.id := op.id;
+      end;
+      if start_release | header_only | direct then
+        out.grant := g;
         e.credits := e.credits - 1;
-        hand_to_scheduler(c, op.id);
-      elsif e.parked then
-        append := true;
-        append_at := e.tail;
-        append_id := op.id;
-        e.tail := op.id;
-      else
-        e.parked := true;
-        e.head := op.id;
-        e.tail := op.id;
+        e.granted := e.granted + g;
+      elsif reread then
+        out.grant := 0;
       end;
-      model_apply(op);
-    end;
 
-    if !reread & e.parked & !e.releasing & e.credits > 0 then
-      e.credits := e.credits - 1;
-      e.releasing := true;
-      release := true;
-      release_id := e.head;
-      hand_to_scheduler(c, e.head);
-    end;
-
-    if !reread then
+      model_apply(op, expected);
       compare(c, e);
+      compare_outcome(out, expected);
+      if out.kind = SEND_OUT then
+        assert sends[out.id] = ACCEPTED "send released twice or before it was accepted";
+        sends[out.id] := DECIDED;
+      end;
     end;
 
-    produced.valid := true;
-    produced.conn := c;
-    produced.data := e;
-  end;
+    -- c2: forward the two results produced since the row was read, newest first
+    c2_entry := c2.data;
+    if c2.valid then
+      if FORWARD_DEPTH >= 2 & history.valid then
+        if history.conn = c2.op.conn then
+          c2_entry := history.data;
+        end;
+      end;
+      if FORWARD_DEPTH >= 1 & result.valid then
+        if result.conn = c2.op.conn then
+          c2_entry := result.data;
+        end;
+      end;
+    end;
 
-  -- c0: fixed priority, no read of a bank whose write-back buffer is full
-  found := false;
-  undefine selected;
-  for k : connection do
-    if !found & path[k].step = 3 & !(FULL_STALL & buffer[bank_of(k)].valid) then
-      selected.kind := RELEASE_NEXT;
-      selected.conn := k;
-      selected.id := path[k].id;
-      selected.link := path[k].link;
+    -- release queue head
+    pop := false;
+    if queued > 0 then
+      head := queue[0];
+      if !(head.chain & next.full) then
+        if head.kind = REREAD_OUT then
+          pop := true;
+        elsif ready then
+          pop := true;
+          if head.kind = SEND_OUT then
+            assert sends[head.id] = DECIDED "send leaves twice or before its release";
+            assert position[head.id] = left[head.conn] "sends of one connection leave out of order";
+            sends[head.id] := LEFT;
+            left[head.conn] := left[head.conn] + 1;
+          end;
+          client[head.conn] := add(client[head.conn], head.grant);
+        end;
+      end;
+    end;
+
+    -- c0: fixed priority among operations whose bank is free
+    for b : bank_index do
+      busy[b] := false;
+    end;
+    if WRITEBACK_STALL & result.valid then
+      busy[bank_of(result.conn)] := true;
+    end;
+    if BANK_SPACING & c1.valid then
+      busy[bank_of(c1.op.conn)] := true;
+    end;
+    room := reserved < QUEUE_DEPTH;
+
+    found := false;
+    undefine picked;
+    if next.full & !busy[bank_of(next.conn)] then
+      picked.kind := RELEASE_NEXT;
+      picked.conn := next.conn;
+      picked.id := next.id;
+      picked.link := next.link;
       found := true;
-      path[k].step := 0;
-      undefine path[k].id;
-      undefine path[k].link;
     end;
-  end;
-  if !found & header_in.valid & !(FULL_STALL & buffer[bank_of(header_in.conn)].valid) then
-    selected.kind := HEADER;
-    selected.conn := header_in.conn;
-    found := true;
-    undefine header_in;
-    header_in.valid := false;
-  end;
-  if !found & post_in.valid & !(FULL_STALL & buffer[bank_of(post_in.conn)].valid) then
-    selected.kind := POST;
-    selected.conn := post_in.conn;
-    found := true;
-    undefine post_in;
-    post_in.valid := false;
-  end;
-  if !found & send_in.valid & !(FULL_STALL & buffer[bank_of(send_in.conn)].valid) then
-    selected.kind := SEND;
-    selected.conn := send_in.conn;
-    selected.id := send_in.id;
-    found := true;
-    position[send_in.id] := accepted[send_in.conn];
-    accepted[send_in.conn] := accepted[send_in.conn] + 1;
-    sends[send_in.id] := ACCEPTED;
-    undefine send_in;
-    send_in.valid := false;
-  end;
-
-  for b : bank_index do
-    read[b] := false;
-  end;
-  if found then
-    read[bank_of(selected.conn)] := true;
-  end;
-
-  -- request table: reads see the value before this edge's write
-  for k : connection do
-    if path[k].step = 2 then
-      path[k].step := 3;
-    elsif path[k].step = 1 then
-      path[k].link := link[path[k].id];
-      path[k].step := 2;
+    if !found & header_in.valid & room & !busy[bank_of(header_in.conn)] then
+      picked.kind := HEADER;
+      picked.conn := header_in.conn;
+      found := true;
+      undefine header_in;
+      header_in.valid := false;
     end;
-  end;
-  if append then
-    link[append_at] := append_id;
-  end;
-  if release | reread then
-    assert path[c].step = 0 "second release in flight on one connection";
-    path[c].step := 1;
-    if release then
-      path[c].id := release_id;
-    else
-      path[c].id := op.id;
+    if !found & post_in.valid & room & !busy[bank_of(post_in.conn)] then
+      picked.kind := POST;
+      picked.conn := post_in.conn;
+      found := true;
+      undefine post_in;
+      post_in.valid := false;
     end;
-  end;
-
-  -- write-back buffers retire when their bank is not read
-  for b : bank_index do
-    if buffer[b].valid & !read[b] then
-      bank[buffer[b].conn] := buffer[b].data;
-      undefine buffer[b];
-      buffer[b].valid := false;
+    if !found & send_in.valid & room & !busy[bank_of(send_in.conn)] then
+      picked.kind := SEND;
+      picked.conn := send_in.conn;
+      picked.id := send_in.id;
+      found := true;
+      position[send_in.id] := accepted[send_in.conn];
+      accepted[send_in.conn] := accepted[send_in.conn] + 1;
+      sends[send_in.id] := ACCEPTED;
+      undefine send_in;
+      send_in.valid := false;
     end;
-  end;
 
-  -- a result that meets a full buffer overwrites it, as the hardware would
-  if produced.valid then
-    buffer[bank_of(produced.conn)] := produced;
-  end;
+    -- the bank is read before this cycle's write-back lands
+    undefine row;
+    if found then
+      row := bank[picked.conn];
+    end;
 
-  recent[2] := recent[1];
-  recent[1] := recent[0];
-  recent[0] := produced;
+    -- queue places
+    if result.valid & result.out.kind = NO_OUTCOME then
+      reserved := reserved - 1;
+    end;
+    if pop & !queue[0].chain then
+      reserved := reserved - 1;
+    end;
+    if found & picked.kind != RELEASE_NEXT then
+      reserved := reserved + 1;
+    end;
 
-  c3 := c2;
-  c2 := c1;
-  if found then
-    c1.valid := true;
-    c1.op := selected;
-    c1.data := bank[selected.conn];
-  else
+    -- release-next register
+    if pop & queue[0].chain then
+      next.full := true;
+      next.conn := queue[0].conn;
+      next.id := queue[0].id;
+      next.link := queue[0].link;
+    elsif found & picked.kind = RELEASE_NEXT then
+      undefine next;
+      next.full := false;
+    end;
+
+    -- queue shift and push
+    arriving := lookup2;
+    if pop then
+      for i : queue_index do
+        if i + 1 < queued then
+          queue[i] := queue[i + 1];
+        end;
+      end;
+      queued := queued - 1;
+      undefine queue[queued];
+    end;
+    if arriving.kind != NO_OUTCOME then
+      assert queued < QUEUE_DEPTH "release queue overflow";
+      queue[queued] := arriving;
+      queued := queued + 1;
+    end;
+    lookup2 := lookup1;
+
+    -- request table: the link read sees only writes of earlier cycles
+    lookup1 := result.out;
+    if result.valid & result.out.kind != NO_OUTCOME & result.out.kind != HEADER_OUT then
+      read_link := link[result.out.id];
+      lookup1.link := read_link;
+    end;
+    if result.valid & result.link_write then
+      link[result.link_owner] := result.link_target;
+    end;
+
+    -- bank write-back
+    if result.valid then
+      bank[result.conn] := result.data;
+    end;
+
+    undefine history;
+    history.valid := result.valid;
+    if result.valid then
+      history.conn := result.conn;
+      history.data := result.data;
+    end;
+
+    undefine result;
+    result.valid := c3.valid;
+    result.link_write := false;
+    result.out.kind := NO_OUTCOME;
+    if c3.valid then
+      result.conn := op.conn;
+      result.data := e;
+      result.link_write := link_write;
+      if link_write then
+        result.link_owner := link_owner;
+        result.link_target := op.id;
+      end;
+      result.out := out;
+    end;
+
+    c3.valid := c2.valid;
+    c3.op := c2.op;
+    c3.data := c2_entry;
+    c2 := c1;
     undefine c1;
-    c1.valid := false;
+    c1.valid := found;
+    if found then
+      c1.op := picked;
+      c1.data := row;
+    end;
   end;
 end;
 
@@ -417,22 +609,21 @@ begin
   for c : connection do
     undefine bank[c];
     bank[c].credits := 0;
-    bank[c].posted := 0;
+    bank[c].posted := CLIENT_CREDITS;
+    bank[c].granted := CLIENT_CREDITS;
     bank[c].parked := false;
-    bank[c].releasing := false;
+    bank[c].inflight := false;
 
     undefine model[c];
     model[c].credits := 0;
-    model[c].posted := 0;
+    model[c].posted := CLIENT_CREDITS;
+    model[c].granted := CLIENT_CREDITS;
     model[c].releasing := false;
     model[c].length := 0;
 
-    undefine path[c];
-    path[c].step := 0;
+    client[c] := CLIENT_CREDITS;
     accepted[c] := 0;
-    released[c] := 0;
-    offered[c] := 0;
-    granted[c] := 0;
+    left[c] := 0;
   end;
 
   -- a send's link points at itself, meaning none, from allocation on
@@ -448,14 +639,21 @@ begin
   c2.valid := false;
   undefine c3;
   c3.valid := false;
-  for b : bank_index do
-    undefine buffer[b];
-    buffer[b].valid := false;
-  end;
-  for a : age do
-    undefine recent[a];
-    recent[a].valid := false;
-  end;
+  undefine result;
+  result.valid := false;
+  result.link_write := false;
+  result.out.kind := NO_OUTCOME;
+  undefine history;
+  history.valid := false;
+  undefine lookup1;
+  lookup1.kind := NO_OUTCOME;
+  undefine lookup2;
+  lookup2.kind := NO_OUTCOME;
+  undefine queue;
+  queued := 0;
+  undefine next;
+  next.full := false;
+  reserved := 0;
 
   undefine header_in;
   header_in.valid := false;
@@ -467,9 +665,23 @@ begin
   next_id := 0;
 end;
 
-liveness "every send is released and the pipeline drains"
+invariant "idle bank row equals the reference"
+  forall c : connection do
+    active(c)
+    | (bank[c].credits = model[c].credits
+       & bank[c].posted = model[c].posted
+       & bank[c].granted = model[c].granted
+       & bank[c].inflight = model[c].releasing
+       & bank[c].parked = (model[c].length > 0 | model[c].releasing))
+  end;
+
+invariant "queue places cover the queue"
+  queued <= reserved;
+
+liveness "every send leaves and the pipeline drains"
   !CHECK_PROGRESS
   | next_id = IDS
-  & forall r : request_id do sends[r] = RELEASED end
-  & !c1.valid & !c2.valid & !c3.valid
-  & forall c : connection do path[c].step = 0 end;
+  & forall r : request_id do sends[r] = LEFT end
+  & !c1.valid & !c2.valid & !c3.valid & !result.valid
+  & lookup1.kind = NO_OUTCOME & lookup2.kind = NO_OUTCOME
+  & queued = 0 & !next.full;
