@@ -544,10 +544,74 @@ the connection is closed. Received headers of a closed connection are dropped.
 Late change
 ~~~~~~~~~~~
 
-In the ECO variant a send leaves only with two or more send credits, or with
-one send credit and ``g`` above 0. A header-only message that grants ``g`` above
-0 may take the last credit. A connection whose server and client both hold one
-credit moves again when the host posts a buffer.
+The rules above are those of the frozen RTL, under which any message may take
+the last send credit. After the ECO the last send credit goes only to a
+message that grants credits, as [MS-SMBD] section 3.1.5.1 requires, so that
+the server and the client never both hold one credit with nothing to grant.
+In the rules below ``c`` is the connection's send credits after the
+operation's own update, and posted and granted are also taken after it.
+
+- A send of a READ response or SEND leaves with ``c`` of two or more, as
+  before. With ``c`` equal to 1 it leaves only when posted is above granted,
+  and is parked otherwise.
+- At ``c`` equal to 1 with posted above granted, the grant is at least 1: it
+  is ``g`` where ``g`` is above 0, and 1 where ``g`` is 0 because the client
+  has requested no more than it holds. This follows [MS-SMBD] section
+  3.1.5.9, under which a sender with one send credit and a message waiting
+  posts at least one receive. With ``c`` of two or more the grant is ``g``.
+- The same floor makes header-only messages: at ``c`` equal to 1 with posted
+  above granted and no parked send, a header-only message takes the last
+  credit and grants ``g``, or 1. Where ``g`` is above 0 this is the frozen
+  behaviour.
+- A header-only message made only for the response-requested flag, with
+  nothing to grant, needs ``c`` of two or more. Otherwise no message is made
+  and the response request is not held for later, just as one that finds no
+  credit is dropped under the frozen rule. The next message of the connection
+  answers it.
+
+Releases, parking and the order of operations are unchanged. A parked send is
+checked against the rule by every operation on its connection, so a POST
+that lifts posted above granted releases it at once. The client is assumed to
+keep its own last credit for a message that grants, because the server
+cannot enforce it.
+
+.. list-table:: Outcomes at the last credit
+   :header-rows: 1
+
+   * - requests that meet
+     - frozen rule
+     - after the ECO
+   * - send at ``c`` = 1, posted not above granted
+     - leaves with ``g`` (0), ``c`` becomes 0
+     - parked
+   * - POST while a send is parked at ``c`` = 1
+     - a send waits at ``c`` = 1 only behind a release in flight, and leaves at
+       its release-next
+     - the POST's check releases the send with ``g``, or 1 where ``g`` is 0
+   * - received header while a send is parked at ``c`` = 1
+     - as for a POST
+     - the send leaves if CreditsGranted is 1 or more. Otherwise it stays parked,
+       because a header takes 1 from posted and from granted together and so
+       never lifts posted above granted
+   * - POST or received header at ``c`` = 1 with nothing parked, posted above granted
+     - a header-only message only where ``g`` is above 0
+     - a header-only message granting ``g``, or 1, and ``c`` becomes 0
+   * - response-requested header that leaves ``c`` = 1, posted not above granted
+     - header-only message granting 0
+     - no message
+   * - operations during a release in flight
+     - the credit was taken when the release was decided
+     - the same; the next parked send is checked at its release-next with the
+       counts then
+   * - next SEND fragment at ``c`` = 1
+     - leaves with ``g``
+     - waits like any send, with no header-only message meanwhile. It leaves
+       granting at least 1 once a buffer is posted, or when the client's grants
+       bring ``c`` to two
+   * - CLOSE while sends wait at ``c`` = 1
+     - parked sends are cancelled (status 3)
+     - the same; they take no credit, and the last credit stays in the entry
+       until an OPEN sets the counts
 
 Registers (AHB-Lite)
 --------------------

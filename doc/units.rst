@@ -148,6 +148,10 @@ cycles and a write-back always retires in the next cycle. The newest C3 result
 can then never belong to the row being read, and the entry is forwarded in C2
 from the two results before it, so the C3 loop starts from a register.
 
+The late change of the credit rule (Peafowl-SMBD interface, section Credit rules)
+changes only C3's release condition, its header-only condition and the grant,
+and adds no register.
+
 - ``sendop``: a staged READ response or SEND, ready to go. ``sendop_more`` is
   1 for a SEND fragment with a remaining length above 0.
 - Fragments: the entry's fragment bit is set when a send with more to follow
