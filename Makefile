@@ -29,7 +29,7 @@ ROUTE := $(BUILD)/route
 FINAL := $(BUILD)/final
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
-.PHONY: all synth floorplan place cts route final signoff check check-cases clean FORCE
+.PHONY: all synth floorplan place cts route final signoff check check-cases clean views FORCE
 all: final check
 
 synth: $(SYNTH)/$(DESIGN).v
@@ -109,6 +109,11 @@ FORCE:
 
 # the project's own checks beside sign-off
 -include tools/checks.mk
+
+# the late change on the signed-off database
+-include tools/eco.mk
+
+-include tools/views.mk
 
 # continuous integration, the README's test command
 .PHONY: ci
