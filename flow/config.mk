@@ -21,8 +21,10 @@ export TAP_DISTANCE = 25
 
 # macros
 export MACRO_HALO = 2.16
-export WEST_STRIP = 36.0
-export STAGING_CHANNEL = 24.0
+# the staging channel carries both columns' write and read buses, and at 24 um it held every
+# gcell edge that global routing left over; the west strip's logic needs less than its 36 um
+export WEST_STRIP = 30.0
+export STAGING_CHANNEL = 30.0
 export CREDIT_CHANNEL = 12.0
 export DESC_CHANNEL = 10.0
 export TABLE_CHANNEL = 6.0
@@ -36,8 +38,10 @@ export PIN_LAYERS_HORIZONTAL_EDGE = M5 M7
 export BUMP_PITCH = 50.0
 export BUMP_PAD = 16.0
 export M7_STRAP_PITCH = 10.8
-# M7 has 0.74 ohm/um at its 0.544 um width, so M8 straps stand four times as dense as the bumps
-export M8_STRAP_PITCH = 12.5
+# M7 has 0.74 ohm/um at its 0.544 um width, so M8 straps stand eight times as dense as the bumps;
+# M8 and M9 carry no signals, and their straps take the kit's widest wire
+export M8_STRAP_PITCH = 6.25
+export TOP_STRAP_WIDTH = 2.0
 export SRAM_GRID_HALO = 1.08
 
 # scan
@@ -60,7 +64,10 @@ export CTS_MAX_SLEW = 45
 # routed leaf nets of 36 registers reached 75 ps at SS against 36 estimated, so the clusters are smaller
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 20
-export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_GATE = ICGx3_ASAP7_75t_R
+# a BUFx4 adds 27 ps at SS ahead of the hclk root
+export CLOCK_BALANCE_BUFFER = BUFx4_ASAP7_75t_R
+export CLOCK_BALANCE_TOLERANCE = 15
 export CTS_SETUP_MARGIN = 20
 export HOLD_MARGIN = 15
 export SLEW_MARGIN = 10
@@ -69,8 +76,9 @@ export PORT_BUFFER = BUFx4_ASAP7_75t_R
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # routing: capacity cut on each layer, from the congestion map of the placed block
-# M6 held 51 of the 76 tracks of overflow that global routing left at 0.2
-export ROUTE_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.1 M7 0.2
+# M6 held 51 of the 76 tracks of overflow that global routing left at 0.2; with the staging
+# channel at 30 um the last edges over, one track each, were on M2, M3 (twice) and M7
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.4 M3 0.15 M4 0.3 M5 0.2 M6 0.1 M7 0.1
 export ROUTE_CONGESTION_ITERATIONS = 100
 export ROUTE_SETUP_MARGIN = 20
 export ROUTED_CLOCK_SLEW = 50

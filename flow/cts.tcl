@@ -25,6 +25,8 @@ source $::env(FLOW_DIR)/sram_clocks.tcl
 # port budgets count from the mean arrival of the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
+source $::env(FLOW_DIR)/clock_balance.tcl
+read_sdc $::env(SDC_FUNC)
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $::env(STAGE_DIR)/skew_before_repair.rpt
 

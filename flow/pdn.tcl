@@ -12,9 +12,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # M6 and M8 run the same way, so sparse M7 straps carry the current between them
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch $::env(M7_STRAP_PITCH) -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing [expr {$::env(M8_STRAP_PITCH) / 2 - 1.6}] \
+set top_width $::env(TOP_STRAP_WIDTH)
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing [expr {$::env(M8_STRAP_PITCH) / 2 - $top_width}] \
   -pitch $::env(M8_STRAP_PITCH) -offset [expr {$::env(M8_STRAP_PITCH) / 4}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$::env(BUMP_PITCH) / 2 - 1.6}] \
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing [expr {$::env(BUMP_PITCH) / 2 - $top_width}] \
   -pitch $::env(BUMP_PITCH) -offset [expr {$::env(BUMP_PITCH) / 4}]
 
 add_pdn_connect -grid core -layers {M1 M2}

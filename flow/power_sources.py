@@ -60,10 +60,11 @@ def main():
     print(f"# written by flow/power_sources.py from {os.path.basename(args.def_file)}")
     print(f"# bumps at a {pitch:g} um pitch for each rail, each as five points over a {pad:g} um pad on its strap")
     print("[power]")
-    for row_offset, net in ((pitch / 4, "VDD"), (3 * pitch / 4, "VSS")):
+    # both rails have a bump row a quarter pitch from the south edge, where the densest macros stand
+    for row_offset, net in ((pitch / 4, "VDD"), (pitch / 4, "VSS")):
         points = []
         columns = sorted({x for x, _, _ in straps[net]})
-        # one strap of each rail every pitch carries bumps, at rows staggered between the rails
+        # one strap of each rail every pitch carries bumps
         for x in columns:
             y = row_offset
             while y < plan.height:

@@ -36,6 +36,22 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repair.rpt
 
+# incremental routing reroutes only the nets that repair touched, and left 35 tracks of overflow
+# around the push staging, so every net is routed again before the detailed router starts
+utl::teeStringBegin
+global_route -verbose -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+  -congestion_report_file $::env(STAGE_DIR)/congestion_final.rpt
+set summary [utl::teeStringEnd]
+
+# detailed routing starts only from a global route without overflow; the report file is not read,
+# because a route without overflow leaves the last one's markers in it
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $summary -> overflow]} {
+  error "route: no congestion total in the global router's summary"
+}
+if {$overflow > 0} {
+  error "route: global routing left $overflow gcell edges over capacity"
+}
+
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -digits 1 > $::env(STAGE_DIR)/global_setup_paths.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $::env(STAGE_DIR)/global_hold_paths.rpt

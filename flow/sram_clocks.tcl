@@ -6,26 +6,34 @@ proc is_sram {inst} {
   expr {[$master isBlock] && [string match fake* [$master getName]]}
 }
 
-# first call, before the tree: each SRAM clock pin leaves its net, so that the tree builder
-# does not give the macros a tree of their own
-if {![info exists ::sram_clock_nets]} {
-  set ::sram_clock_nets {}
+# first call, before the tree: each SRAM clock pin is driven by a clock gate of its own, whose clock
+# input leaves the net, so that the tree builder does not give the gates and macros a tree of their own
+if {![info exists ::sram_clock_gates]} {
+  set ::sram_clock_gates {}
   foreach inst [$block getInsts] {
     if {![is_sram $inst]} continue
     foreach pin $sram_clock_pins {
       set iterm [$inst findITerm $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      lappend ::sram_clock_nets [list [$inst getName] $pin [[$iterm getNet] getName]]
-      $iterm disconnect
+      set gate ""
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} { set gate [$driver getInst] }
+      }
+      if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "sram clocks: [$inst getName]/$pin is not driven by a clock gate"
+      }
+      set clock [$gate findITerm CLK]
+      lappend ::sram_clock_gates [list [$gate getName] [[$clock getNet] getName]]
+      $clock disconnect
     }
   }
-  puts "sram clocks: [llength $::sram_clock_nets] pins taken off the clock net"
+  puts "sram clocks: [llength $::sram_clock_gates] macro clock gates taken off the clock net"
   return
 }
 
-# second call, after the tree: each SRAM gets a leaf buffer of its own beside the leaf buffer of
-# the nearest register whose clock comes from the same net through buffers alone, fed from the
-# same branch. A clock pin of 25 fF hung on a register leaf took it to 85 ps of slew.
+# second call, after the tree: each macro clock gate stands in for a leaf buffer, fed from the branch
+# that feeds the leaf buffer of the nearest register under the same root, so that the macro is clocked
+# with the registers. A macro clock pin of 25 fF hung on a register leaf took it to 85 ps of slew.
 proc tree_root {net} {
   set inversions 0
   for {set depth 0} {$depth < 40} {incr depth} {
@@ -74,49 +82,36 @@ foreach inst [$block getInsts] {
   dict lappend leaves $root [list $x $y $net]
 }
 
-set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-set sram_nets [dict create]
-foreach entry $::sram_clock_nets {
-  lassign $entry inst_name pin net_name
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin]
+set gate_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+foreach entry $::sram_clock_gates {
+  lassign $entry gate_name net_name
+  set gate [$block findInst $gate_name]
   if {![dict exists $leaves $net_name]} {
-    error "sram clocks: no register leaf under $net_name for $inst_name/$pin"
+    error "sram clocks: no register leaf under $net_name for $gate_name"
   }
-  lassign [$iterm getAvgXY] found x y
+  lassign [$gate getLocation] x y
 
-  # one buffer for each macro, which drives all its clock pins
-  if {![dict exists $sram_nets $inst_name]} {
-    set best ""
-    set best_distance 0
-    foreach leaf [dict get $leaves $net_name] {
-      lassign $leaf leaf_x leaf_y leaf_net
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf_net
-        set best_distance $distance
-      }
+  set best ""
+  set best_distance 0
+  foreach leaf [dict get $leaves $net_name] {
+    lassign $leaf leaf_x leaf_y leaf_net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf_net
+      set best_distance $distance
     }
-    set leaf_driver ""
-    foreach leaf_iterm [$best getITerms] {
-      if {[$leaf_iterm isOutputSignal]} {
-        set leaf_driver [$leaf_iterm getInst]
-      }
-    }
-    set branch [[$leaf_driver findITerm A] getNet]
-    set index [dict size $sram_nets]
-    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
-    set sram_net [odb::dbNet_create $block "sram_clock_$index"]
-    $sram_net setSigType CLOCK
-    [$buffer findITerm A] connect $branch
-    [$buffer findITerm Y] connect $sram_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict set sram_nets $inst_name $sram_net
-    puts [format "sram clocks: %s on %s, beside %s, whose registers lie %.1f um away" $inst_name \
-      [$sram_net getName] [$leaf_driver getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
-  $iterm connect [dict get $sram_nets $inst_name]
+  set leaf_driver ""
+  foreach leaf_iterm [$best getITerms] {
+    if {[$leaf_iterm isOutputSignal]} {
+      set leaf_driver [$leaf_iterm getInst]
+    }
+  }
+  set branch [[$leaf_driver findITerm A] getNet]
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] connect $branch
+  puts [format "sram clocks: %s on %s, beside %s, whose registers lie %.1f um away" $gate_name \
+    [$branch getName] [$leaf_driver getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 global_connect
-unset ::sram_clock_nets
+unset ::sram_clock_gates
