@@ -187,11 +187,11 @@ Power grid
      - 10.8
    * - M8
      - mesh, horizontal
-     - 1.6
-     - 12.5, VDD and VSS 6.25 apart
+     - 2.0
+     - 6.25, VDD and VSS 3.125 apart
    * - M9
      - mesh, vertical, supply pins of the block
-     - 1.6
+     - 2.0
      - 50, VDD and VSS 25 apart
    * - M5 over each 256x128 and 64x256 SRAM
      - straps joining the macro's M4 supply pins to M6
@@ -203,21 +203,95 @@ Power grid
      - 0.9
 
 M6 and M8 run the same way, so the M7 straps carry the current between them.
-Vias from M6 to M7 are cut at a 0.078 um pitch and from M8 to M9 at
+M8 and M9 carry no signals, so their straps take the kit's widest wire
+(2.0 um). Vias from M6 to M7 are cut at a 0.078 um pitch and from M8 to M9 at
 0.114 um, because the default via arrays break the kit's V6 and V8 spacing.
 The core grid keeps 1.08 um from each SRAM, so that the rails beside a macro
 still meet an M5 strap.
 
 The chip feeds each rail from bump sites at a 50 um pitch. Each bump lies on
-an M9 strap of its rail, VDD on rows 12.5 um above a multiple of 50 and VSS
-on rows 37.5 um above one, and is taken as five feed points spread over a
-16 um pad on the strap. ``flow/power_sources.py`` reads the bump sites off
-the floorplan's DEF and writes them as the ``[power]`` sources of the
-sign-off configuration into ``build/peafowl_smbd/floorplan/power_sources.toml``
-(26 VDD and 20 VSS bumps at this outline). That bump sites are aligned to
-the block's origin is an assumption to be confirmed with chip integration.
-The static IR-drop target is 2% per rail at the slow corner, counting 3 mW
-for each SRAM. It has not been analysed yet.
+an M9 strap of its rail, and both rails have their rows 12.5 um above a
+multiple of 50, so that the first row of each lies over the macros on the
+south edge. A bump is taken as five feed points spread over a 16 um pad on
+the strap. ``flow/power_sources.py`` reads the bump sites off the
+floorplan's DEF and writes them as the ``[power]`` sources of the sign-off
+configuration into ``build/peafowl_smbd/floorplan/power_sources.toml`` (26
+bumps of each rail at this outline). That bump sites are aligned to the
+block's origin is an assumption to be confirmed with chip integration.
+
+The static IR-drop target is 2% per rail (12.6 mV) at the slow corner,
+counting 3 mW for each SRAM on top of its Liberty power. The budget below
+gives, for the instance with the largest drop, the share of each level from
+the bump to the pin. It is measured by ``scripts/ir_layers.py`` on sign-off's
+layout and power, as the fall in that instance's drop when the levels from
+the bumps down to that one are made nearly ideal, so the shares add up to the
+whole.
+
+.. list-table:: Drop from bump to pin (mV)
+   :header-rows: 1
+
+   * - level
+     - second sign-off, VDD
+     - second sign-off, VSS
+     - run 12, VDD
+     - run 12, VSS
+   * - worst instance
+     - register file 1
+     - register file 0
+     - hold buffer
+     - hold buffer
+   * - bump and M9
+     - 2.32
+     - 8.36
+     - 0.99
+     - 1.53
+   * - M8 and V7
+     - 9.18
+     - 10.21
+     - 0.95
+     - 0.77
+   * - M7 and V6
+     - 2.07
+     - 2.00
+     - 0.15
+     - 0.11
+   * - M6 and V5
+     - 0.96
+     - 1.81
+     - 0.86
+     - 1.16
+   * - M5 and V4
+     - 1.35
+     - 1.36
+     - 1.33
+     - 1.15
+   * - M4 and V3, macro pins
+     - 0.00
+     - 0.00
+     - 0.48
+     - 0.51
+   * - M1 to M3 rails
+     - 0.00
+     - 0.00
+     - 2.82
+     - 2.78
+   * - total
+     - 15.89 (2.52%)
+     - 23.75 (3.77%)
+     - 7.57 (1.20%)
+     - 8.01 (1.27%)
+
+In the second sign-off the drop built up at the two register files on the
+south edge, in the M8 mesh (1.6 um straps at 12.5 um) and, for VSS, between
+the nearest bumps and the macros, because the VSS rows then started 25 um
+further north than the VDD rows. The macros drew 99.0 of the block's
+121.1 mW, most of it clock energy charged on every edge whether the macro was
+accessed or not. Three changes followed at once: a clock gate in front of
+every macro clock pin (a macro's Liberty power fell from 2.8 mW, 5.5 mW for a
+register file, to between 0.16 and 0.73 mW, and the block's to 76.8 mW), the M8 mesh at twice the
+density and 2.0 um wide with M9 at 2.0 um, and the VSS rows moved to those of
+VDD. The worst drop then lies at standard cells in the rails and the M5
+straps, and no longer at a macro.
 
 Scan
 ----
