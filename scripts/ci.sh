@@ -46,6 +46,12 @@ step scan-shift make scan-sim
 # each own check fails on its bad input
 step check-cases make check-cases
 step checks-cases make checks-cases
+step pin-order-case make pin-order-case
+step eco-share-case make eco-share-case
+
+# the late change: its patches apply to a copy of the sources, whose bench passes every run
+step eco-sources make eco-src
+step eco-function signoff run signoff/${design}_eco.toml --only lock,design,bench -j 8 --out build/ci/eco_function
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
