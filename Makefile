@@ -29,8 +29,8 @@ ROUTE := $(BUILD)/route
 FINAL := $(BUILD)/final
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
-.PHONY: all synth floorplan place cts route final signoff check check-cases clean views FORCE
-all: final check
+.PHONY: all synth floorplan place cts route final signoff check check-cases clean views eco-views FORCE
+all: final check views eco eco-views
 
 synth: $(SYNTH)/$(DESIGN).v
 floorplan: $(FLOORPLAN)/$(DESIGN).def
@@ -83,9 +83,23 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/stream.py
 	$(KLAYOUT_PYTHON) flow/stream.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) \
 	  --gds $(GDS_FILES) -o $@ > $(FINAL)/stream.log 2>&1 || { tail -20 $(FINAL)/stream.log; exit 1; }
 
-# the whole sign-off, one run at a time; it took 87 minutes here, with most of the memory
-signoff: final
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT)
+# The whole sign-off of the block and then of its late change, one run at a time (48 to 87 minutes
+# each here, with most of the memory), each followed by the project's own checks on the same
+# database. Every step runs, and the target fails at the end if any of them failed.
+FINAL_CHECKS = CHECKS=build/checks/final EQUIV_NETLIST=$(FINAL)/$(DESIGN).v SCAN_NETLIST=$(FINAL)/$(DESIGN).v \
+  GATES_DEF=$(FINAL)/$(DESIGN).def SLVT_NETLISTS="$(SYNTH)/$(DESIGN).v $(FINAL)/$(DESIGN).def" SKEW_DEF=$(FINAL)/$(DESIGN).def
+ECO_CHECKS = CHECKS=build/checks/eco CHECK_RTL_ROOT=$(ECO_SRC) EQUIV_NETLIST=$(ECO_FINAL)/$(DESIGN).v \
+  EQUIV_STAGES=$(ECO_SYNTH)/stages SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v GATES_DEF=$(ECO_FINAL)/$(DESIGN).def \
+  GATES_LOG=$(ECO_FINAL)/eco.log SLVT_NETLISTS="$(ECO_SYNTH)/$(DESIGN).v $(ECO_FINAL)/$(DESIGN).def" SKEW_DEF=$(ECO_FINAL)/$(DESIGN).def
+
+signoff: final views
+	@failed=""; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory checks check $(FINAL_CHECKS) || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory eco eco-views || failed="$$failed eco"; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)_eco || failed="$$failed eco-sign-off"; \
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || failed="$$failed eco-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 
 # floorplan and scan targets on the placed block
 check: $(PLACE)/$(DESIGN).def
@@ -106,6 +120,10 @@ FORCE:
 
 # model checking, outside continuous integration
 -include model/model.mk
+
+# the hand-off views of the late change's database
+eco-views:
+	$(MAKE) --no-print-directory views VIEWS_DB=$(ECO_FINAL) VIEWS_DIR=$(ECO_BUILD)/views
 
 # the project's own checks beside sign-off
 -include tools/checks.mk

@@ -45,7 +45,7 @@ $(FINAL)/$(DESIGN).def: $(FINAL)/inputs.sha256
 # the tools that the flow and the own checks run, each of which must be installed
 .PHONY: tools-present
 tools-present:
-	@for tool in gatesyn laypnr eqcheck poppy openroad sta yosys verilator; do \
+	@for tool in gatesyn laypnr eqcheck poppy openroad sta yosys verilator z3; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@echo "tools present"
