@@ -48,20 +48,22 @@ define hash_inputs
 endef
 
 CONFIG_FILES := Makefile tools/flow.mk flow/config.mk
+# the scripts of the stages; the late change's and the views' are read by their own rules
+FLOW_SCRIPTS := $(filter-out flow/eco% flow/views_%,$(wildcard flow/*.tcl flow/*.py))
 
 $(SYNTH)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(CONFIG_FILES) FORCE
 	$(call hash_inputs,"$(RTL_FILES)" "$(LIB_FILES)" "$(DONT_USE_CELLS)" "$(READ_SLOTS)")
 
-$(FLOORPLAN)/inputs.sha256: $(SYNTH)/$(DESIGN).v $(SDC_FUNC) $(wildcard flow/*.tcl flow/*.py) $(CONFIG_FILES) FORCE
+$(FLOORPLAN)/inputs.sha256: $(SYNTH)/$(DESIGN).v $(SDC_FUNC) $(FLOW_SCRIPTS) $(CONFIG_FILES) FORCE
 	$(call hash_inputs,"$(LEF_FILES)")
 
-$(PLACE)/inputs.sha256: $(FLOORPLAN)/$(DESIGN).def $(SDC_FUNC) $(wildcard flow/*.tcl) $(CONFIG_FILES) FORCE
+$(PLACE)/inputs.sha256: $(FLOORPLAN)/$(DESIGN).def $(SDC_FUNC) $(filter %.tcl,$(FLOW_SCRIPTS)) $(CONFIG_FILES) FORCE
 	$(call hash_inputs,"$(LIB_FILES)")
 
-$(CTS)/inputs.sha256: $(PLACE)/$(DESIGN).def $(SDC_FUNC) $(SDC_SHIFT) $(wildcard flow/*.tcl) $(CONFIG_FILES) FORCE
+$(CTS)/inputs.sha256: $(PLACE)/$(DESIGN).def $(SDC_FUNC) $(SDC_SHIFT) $(filter %.tcl,$(FLOW_SCRIPTS)) $(CONFIG_FILES) FORCE
 	$(call hash_inputs,"$(LIB_FILES)" "$(FAST_LIB_FILES)")
 
-$(ROUTE)/inputs.sha256: $(CTS)/$(DESIGN).def $(SDC_FUNC) $(SDC_SHIFT) $(wildcard flow/*.tcl) tools/post_route.tcl tools/post_route_shift.tcl $(CONFIG_FILES) FORCE
+$(ROUTE)/inputs.sha256: $(CTS)/$(DESIGN).def $(SDC_FUNC) $(SDC_SHIFT) $(filter %.tcl,$(FLOW_SCRIPTS)) tools/post_route.tcl tools/post_route_shift.tcl $(CONFIG_FILES) FORCE
 	$(call hash_inputs,"$(LIB_FILES)" "$(FAST_LIB_FILES)")
 
 $(FINAL)/inputs.sha256: $(ROUTE)/$(DESIGN).def flow/finish.tcl flow/stream.py $(CONFIG_FILES) FORCE
