@@ -87,6 +87,231 @@ Physical
 
 The outline, pin placement and power grid are described in doc/floorplan.rst.
 Signals use M1 to M7, and the power mesh on M8 and M9 is fed from the chip's
-bump sites at a 50 um pitch for each rail. The feed points assume that the bump
-grid is aligned with the block's origin; the top level must confirm this or
-give the real bump positions, from which the IR-drop figure is recomputed.
+bump sites at a 50 um pitch for each rail, both rails with a row 12.5 um
+above the south edge and every 50 um above it. The feed points assume that
+the bump grid is aligned with the block's origin; the top level must confirm
+this or give the real bump positions, from which the IR-drop figure is
+recomputed. The block's own static drop, at 76.8 mW on the bench's sustained
+workload at SS with 3 mW for each SRAM, is 1.20% of VDD and 1.27% of VSS with
+ideal bumps (run 12). The chip's drop from its supply to the bumps comes on
+top and must stay within what is left of the 2% budget.
+
+Scan is inserted in the layout: 16 chains from ``scan_in[i]`` to
+``scan_out[i]``, of 1,128 or 1,129 flops each, with a lockup latch where
+chain 0 passes from the ``hclk`` flops to the ``core_clk`` flops. The chains
+invert (ASAP7's scan flop has only QN), and their order follows placement.
+The SRAMs are on no chain; their clock gates have the test enable tied low.
+
+Hand-off views
+--------------
+
+The transport team receives the block as a set of views written from one
+routed database by ``make views``. The set of the signed-off database is
+written to ``build/peafowl_smbd/views``, and it is the one to take until the
+late change of the credit rule has passed its own sign-off. The change's
+database then gets its set from the same rules::
+
+   make views VIEWS_DB=build/peafowl_smbd_eco/final VIEWS_DIR=build/peafowl_smbd_eco/views
+
+and that set replaces the first one whole. The late change keeps the outline
+and the pins, so the abstract and the pin table of the two sets should be
+equal, and they must be compared before the old set is withdrawn. Each set holds
+``manifest.txt`` with the size and SHA-256 of every view. Views of two sets
+must never be mixed, because the models, parasitics and netlist describe one
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - size (bytes)
+   * - layout
+     - ``peafowl_smbd.gds``
+     - 147,418,822
+   * - abstract
+     - ``peafowl_smbd.lef``
+     - 192,544
+   * - netlist
+     - ``peafowl_smbd.v``
+     - 10,286,764
+   * - pin order
+     - ``peafowl_smbd.pins.csv``
+     - 64,355
+   * - timing model, SS 0.63 V 100 C
+     - ``peafowl_smbd_SS.lib``
+     - 2,971,919
+   * - timing model, TT 0.70 V 25 C
+     - ``peafowl_smbd_TT.lib``
+     - 3,019,381
+   * - timing model, FF 0.77 V 0 C
+     - ``peafowl_smbd_FF.lib``
+     - 3,018,295
+   * - parasitics, one file for each corner
+     - ``peafowl_smbd_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - 117,797,215 to 117,797,306
+   * - constraints, functional mode
+     - ``peafowl_smbd_func.sdc``
+     - 560,403
+   * - constraints, shift mode
+     - ``peafowl_smbd_shift.sdc``
+     - 561,094
+
+Sizes and the latencies below are from ``make views`` on the layout of run 16
+(``make final`` at commit 7e62ced). Three runs of the views on an earlier
+layout wrote every view with the same SHA-256.
+
+Layout and abstract
+~~~~~~~~~~~~~~~~~~~
+
+The GDS is the one that the flow streams, copied unchanged. The SRAMs have no
+layout in the kit and are placed as empty cells.
+
+The abstract gives ``SIZE 345.492 BY 230.04``, the bounding box of the L. Every
+layer from the implants to M9 is closed over the L by an obstruction, and the
+notch is free on every layer. The kit's technology LEF defines no OVERLAP
+layer, so the L itself cannot be stated in the abstract: a top-level tool
+reads the block as its bounding box and must be allowed to place the
+transport engine in the notch. The DEF's polygon die and the GDS give the
+true outline. The signal pins stand on M4 to M7 as placed, 0.5 um deep from
+the edge and inside the obstruction of their layer, so they are reached from
+outside the outline. VDD and VSS are the M9 straps of the grid. The Pad layer
+is left open for the bumps over the block.
+
+The pin table lists every signal pin with its direction, edge, order along
+the edge, layer and position. The edges are ``south``, ``notch_floor``,
+``notch_west_face`` and ``west`` (``east`` and ``north`` hold no pin). Order
+counts from 1 at the west end of a horizontal edge and at the south end of a
+vertical one. The position (``x_um``, ``y_um``) is the middle of the pin's
+side on the edge. Supply pins are not listed. The table is generated from
+the DEF by ``scripts/pin_order.py``, which fails on a pin that touches no
+edge, on one that touches two, and on two pins at one place
+(``make pin-order-case``). The committed copy is
+``views/peafowl_smbd.pins.csv``.
+
+Timing models and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each timing model is written in a session with only its own corner's
+Liberty loaded, because a session with several corners gives the fast model
+the slow clock-to-output. The models are written from the functional
+constraints without ``set_driving_cell``, so that the delay of the assumed
+input driver is not counted into the arcs as well as by the top's real
+driver. They describe functional mode only.
+
+The SRAM macros have a typical Liberty view only, which serves every corner
+under a 10% derate. Every arc whose path passes an SRAM is therefore an
+estimate, and so are the SS and FF models as a whole. The setup and hold
+arcs include the block's derates (5% on cells and nets, 10% on the SRAMs):
+at SS the setup arc of ``xport_hdr_valid`` is 191.8 ps with them, and 160.2 ps
+in a trial model written without them. A derate that the top puts on the model cell counts the block's
+variation a second time. The clock tree path arcs are written without
+derates.
+
+The model writer leaves out path exceptions that name a ``-to``. Those of the
+functional constraints are the bounds between ``core_clk`` and ``hclk`` and
+their hold exclusions, so a port path that crosses between the two clocks is
+timed in the model as a single-cycle path, which is tighter than the block's
+own constraints.
+
+OpenSTA reads each model back (``read_liberty``) and times paths through it.
+Each model has 591 setup, 590 hold and 974 clock-to-output arc sets. OpenSTA's
+``report_lib_cell`` stops with a segmentation fault at the clock tree path
+arcs of these models, while reading and timing work.
+
+The kit has one set of extraction rules, so the three SPEF files hold the
+same parasitics. They differ only in the sixth significant digit, on at most
+1,125 of their 4.2 million lines. The corners differ in cell delays alone.
+
+Constraints and netlist
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC of each mode is written from the database after the mode's
+constraints are read, with the port budgets resolved to a reference register
+of the built clock tree (``-reference_pin``). It needs no procedure from
+outside the file. Its ``set_driving_cell`` lines name the slow-corner library.
+
+The netlist is the final one of the flow, with the tap cells and without the
+fillers.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The port registers are the registers that an input reaches and those that
+drive an output on a timed path. Their clock latency is taken midway between
+early and late arrival, as the port budgets count it, on the extracted
+parasitics with the block's derates. The top's clock tree must reach the
+transport engine's registers on these ports near the block's mean, because
+the block's port budgets (350 ps of the 1.0 ns period at the notch) count from the mean latency of
+its own port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - port registers
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+   * - SS
+     - ``core_clk``
+     - 1,497
+     - 272.0
+     - 279.0
+     - 293.7
+   * - SS
+     - ``hclk``
+     - 251
+     - 285.5
+     - 286.7
+     - 287.5
+   * - TT
+     - ``core_clk``
+     - 1,497
+     - 204.5
+     - 211.9
+     - 225.3
+   * - TT
+     - ``hclk``
+     - 251
+     - 203.7
+     - 204.8
+     - 205.8
+   * - FF
+     - ``core_clk``
+     - 1,497
+     - 165.8
+     - 174.0
+     - 187.6
+   * - FF
+     - ``hclk``
+     - 251
+     - 156.5
+     - 158.1
+     - 159.3
+
+The ``hclk`` tree is lengthened at its root by six buffers to arrive with
+``core_clk``'s, so that shift mode, which clocks both in phase, needs no hold
+delay on the paths between them.
+
+Not checked
+~~~~~~~~~~~
+
+The abstract has not been placed and routed in a top level, so pin access
+through the obstructions is untried. The timing models have not been
+compared with flat timing of the block inside a top.
+
+Late change
+-----------
+
+After sign-off the last send credit goes only to a message that grants
+credits (Peafowl-SMBD interface, Credit rules, Late change). It is made as a
+change on the signed-off routed database by ``make eco``, so the outline,
+the pins and their order are those of the signed-off block, and the late
+change's views replace the first set once it has passed sign-off. The change
+is confined to the credit unit's next-state logic, adds no register and
+changes no port or format. Of the 72,713 placed instances (fill and taps
+left out), 1,155 were added, removed, resized or moved (1.59%). A transport
+engine that relied on the block sending on its last credit with nothing to
+grant will now see such a send wait until the host posts a receive buffer.

@@ -138,6 +138,40 @@ cell area without taps.
      - 35 tracks
      - 0 markers, DRC 0, LVS clean
      - 11,750 cells, 21,438 macros
+   * - macro clock gates, denser M8, bump rows on the south edge
+       (`closure <closure.rst>`_, run 12)
+     - GDS, sign-off power and IR
+     - +22.5
+     - 0
+     - +9.5
+     - 6 tracks
+     - 0 markers; IR 1.20% VDD, 1.27% VSS
+     - 12,128 cells, 21,438 macros
+   * - hclk root balanced, staging channel 30 um (`closure <closure.rst>`_, run 13)
+     - GDS
+     - +34.8
+     - 0
+     - +13.2
+     - 3 tracks
+     - 0 markers
+     - 12,011 cells, 21,438 macros
+   * - lower reserves on M2, M3 and M7 (`closure <closure.rst>`_, run 14)
+     - GDS
+     - +38.7
+     - 0
+     - +13.8
+     - 1 track
+     - 0 markers
+     - 12,010 cells, 21,438 macros
+   * - M3 reserve 0.15 (`closure <closure.rst>`_, runs 15 and 16; 16 is
+       ``make final`` at commit 7e62ced, the same DEF as 15)
+     - GDS
+     - +39.4
+     - 0
+     - +13.6
+     - 0
+     - 0 markers
+     - 12,019 cells, 21,438 macros
 
 Cell area counts standard cells, taps and end caps. The stand-in netlist is a
 scratch design with the real ports and macros and generated logic, used only
