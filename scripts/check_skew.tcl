@@ -4,7 +4,27 @@ read_def $::env(DEF_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# a routed layout is timed on its extracted wires, which the timer sees once read back as SPEF;
+# placement estimates put the platform's clock wire resistance, near three times what M5 has, on
+# every leaf of the tree
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+file mkdir $::env(REPORT_DIR)
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(EXTRACT_ARGS)
+  write_spef $::env(REPORT_DIR)/$::env(CORNER).spef
+  read_spef $::env(REPORT_DIR)/$::env(CORNER).spef
+  puts "note  parasitics: extracted from the routed wires"
+} else {
+  estimate_parasitics -placement
+  puts "note  parasitics: estimated from placement"
+}
 
 set corner $::env(CORNER)
 set failures 0
