@@ -536,8 +536,9 @@ Late change
 
 The ECO of the credit rule (Peafowl-SMBD interface, Credit rules, Late
 change) leaves the bench in the tree as it is. Its bench changes are the
-patch ``eco/credit_rule_bench.patch``, applied with ``patch -p1`` after the
-RTL patch to a copy of the tree. It changes three things.
+patch ``eco/credit_rule_bench.patch``, applied with ``patch -p1`` to a copy of
+the tree together with the RTL patch. The bench keeps its 12 runs, which is
+the most that sign-off's design check allows. The patch changes three things.
 
 - The model takes the late rule. A message may leave with two or more send
   credits and then carries ``g``. With one credit it may leave only while
@@ -548,23 +549,29 @@ RTL patch to a copy of the tree. It changes three things.
   header-only message can now take the last credit before the new send
   arrives. The client then answers it with one credit, so that the send
   leaves.
-- ``test=last_credit`` (new). Connection 21 is opened with 2 send credits and
-  requested 2, and a POST of one buffer makes a header-only message that
-  grants 1. The block then holds one credit with posted equal to granted, and
-  the client holds one credit. The host sends two SENDs at once and a third
-  after 1,300 cycles, and posts one buffer 600, 1,200 and 1,800 cycles after
-  the first two. The client answers each message within 200 cycles,
-  returning one credit for it. The run fails when a SEND has not completed
-  4,000 cycles after the last POST, and names the connection's counts on both
-  sides. The case follows the frozen-rule counterexample of the message model
-  (Credit protocol models, run ``credit_messages_frozen``).
+- ``test=credits`` starts with a new last-credit case. Connection 21 is
+  opened with 2 send credits and requested 2, and a POST of one buffer makes
+  a header-only message that grants 1. The block then holds one credit with
+  posted equal to granted, and the client holds one credit. The host sends
+  two SENDs at once and a third after 1,300 cycles, and posts one buffer 600,
+  1,200 and 1,800 cycles after the first two. The client answers each message
+  within 200 cycles, returning one credit for it. The run fails and ends when
+  a SEND has not completed 4,000 cycles after the last POST, and names the
+  connection's counts on both sides. Otherwise the case ends with the usual
+  quiet-point checks, closes connection 21, and the other cases of
+  ``test=credits`` follow. The case follows the frozen-rule counterexample of
+  the message model (Credit protocol models, run ``credit_messages_frozen``).
 
-Under the late rule each SEND of ``test=last_credit`` waits for the next POST
-and leaves granting 1. Under the frozen rule the first two SENDs leave on the
-last credits with grant 0, the second one on the credit of the client's
-answer, and both sides end at 0 credits while the third SEND stays parked.
-The record *last-credit case on the frozen RTL* gives that run. The coverage
-and mutant checks were not run on the patched copy.
+The last-credit case comes first in ``test=credits`` because, under the frozen
+rule, the later cases of that run reach the bench's limit of 30 errors before
+a last phase would start. It has no ``+test`` of its own.
+
+Under the late rule each SEND of the case waits for the next POST and leaves
+granting 1. Under the frozen rule the first two SENDs leave on the last
+credits with grant 0, the second one on the credit of the client's answer,
+and both sides end at 0 credits while the third SEND stays parked. The record
+*last-credit case on the frozen RTL* gives that run. The coverage and mutant
+checks were not run on the patched copy.
 
 .. list-table::
    :header-rows: 1
@@ -575,25 +582,27 @@ and mutant checks were not run on the patched copy.
      - result
    * - with the patch
      - with the RTL patch
-     - sign-off bench check (Verilator), 2026-12-21
-     - passes, 17 of 17 items (13 runs) in 122 s; grant latency 11 cycles,
-       ``push_gbps`` 239.8
+     - sign-off design and bench checks (Verilator), 2026-12-21
+     - passes, design 14 of 14 items, bench 16 of 16 items (12 runs) in
+       160 s; grant latency 11 cycles, ``push_gbps`` 239.8
    * - with the patch
      - with the RTL patch
      - four-state
-     - all 13 runs pass
+     - all 12 runs pass
    * - with the patch
      - as in the tree (frozen rule)
-     - sign-off bench check (Verilator), 2026-12-21
-     - fails, 8 of 17 items pass. ``test=last_credit`` ends on the credit
-       deadlock. ``workload``, both ``backpressure`` seeds, ``core_reset``,
-       ``fabric_reset``, ``credits``, ``outstanding`` and ``messages`` fail
-       at the model's grant check, where the frozen rule sends on the last
-       credit with grant 0
+     - sign-off design and bench checks (Verilator), 2026-12-21
+     - design passes (12 runs), bench fails with 8 of 16 items passing.
+       ``test=credits`` ends on the credit deadlock at cycle 6431.
+       ``workload``, both ``backpressure`` seeds, ``core_reset``,
+       ``fabric_reset``, ``outstanding`` and ``messages`` fail at the model's
+       grant check, where the frozen rule sends on the last credit with
+       grant 0
    * - with the patch
      - as in the tree (frozen rule)
      - four-state
-     - ``test=last_credit`` fails with the same two errors
+     - ``test=credits`` fails with the same two errors at the same cycles,
+       and the same seven other runs fail
 
 Four-state run
 --------------

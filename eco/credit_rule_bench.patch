@@ -1,15 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -69,7 +69,8 @@
-       "+test=outstanding",
-       "+test=reset_reads",
-       "+test=messages",
--      "+test=segments"
-+      "+test=segments",
-+      "+test=last_credit"
-     ]
-   },
-   "spec": "doc/plan.rst",
 --- a/model/smbd_model_pkg.sv
 +++ b/model/smbd_model_pkg.sv
 @@ -498,6 +498,23 @@
@@ -79,36 +67,21 @@
    endclass
 --- a/tb/tb_peafowl_smbd.sv
 +++ b/tb/tb_peafowl_smbd.sv
-@@ -1807,6 +1807,13 @@
-       client_header(11, 3, 16, 0);
-       wait_cycles(gap);
-       submit(late);
-+
-+      // a header-only message may take the last credit before the late send
-+      // arrives, which then waits for the client to answer it
-+      wait_requests_taken();
-+      wait_cycles(200);
-+      if (!late.response_sent)
-+        client_header(11, 1, 16, 0);
-       wait_quiet();
-       conn_check(11);
+@@ -1755,11 +1755,68 @@
      end
-@@ -2367,6 +2374,59 @@
-     final_checks();
    endtask
  
 +  // Both sides hold one credit and the block has nothing to grant. The host
 +  // posts one buffer every 600 cycles and the client answers every message.
 +  // The block must keep its last credit for a message that grants, or both
 +  // sides end at zero credits with a SEND waiting.
-+  task automatic test_last_credit();
++  task automatic last_credit_case();
 +    int conn = 21;
 +    request sends[$];
 +    logic [127:0] entry;
 +    longint deadline;
 +    int waiting;
 +
-+    round_trip = 120;
 +    client_requested = 2;
 +    conn_open(conn, 2, 2);
 +    submit(make_post(conn, 1));
@@ -148,16 +121,32 @@
 +      finish_run();
 +    end
 +    final_checks();
++    conn_close(conn);
 +  endtask
 +
-   // run
+   task automatic test_credits();
+     request parked[$];
+     logic [127:0] entry;
+     int bank0[$] = '{0, 2, 4, 6, 8};
+     round_trip = 120;
++
++    // The last-credit case runs first because, under the frozen rule, the
++    // later cases reach the error limit before it.
++    last_credit_case();
+     client_requested = 16;
  
-   task automatic finish_run();
-@@ -2405,6 +2465,7 @@
-       "reset_reads":   test_reset_reads();
-       "messages":      test_messages();
-       "segments":      test_segments();
-+      "last_credit":   test_last_credit();
-       default:         fail($sformatf("unknown test %s", test));
-     endcase
-     finish_run();
+     // three parked, one grant of three
+@@ -1807,6 +1864,13 @@
+       client_header(11, 3, 16, 0);
+       wait_cycles(gap);
+       submit(late);
++
++      // a header-only message may take the last credit before the late send
++      // arrives, which then waits for the client to answer it
++      wait_requests_taken();
++      wait_cycles(200);
++      if (!late.response_sent)
++        client_header(11, 1, 16, 0);
+       wait_quiet();
+       conn_check(11);
+     end
