@@ -49,6 +49,31 @@ run each check, with their options, are named in ``tools/checks.mk``.
      - every port's registers lie within the skew limit of the mean
      - ``make skew-case``
 
+Two more checks serve the hand-off and the late change, each with its bad
+input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - reads
+     - passes when
+     - bad input
+   * - ``make views`` (``scripts/pin_order.py``)
+     - final DEF
+     - every signal pin touches exactly one edge of the L and no two pins
+       share a place; writes the pin-order table
+     - ``make pin-order-case``
+   * - ``make eco-share`` (``scripts/eco_share.py``)
+     - signed-off and changed DEFs
+     - under 2% of the signed-off placed instances (fill and taps left out)
+       are added, removed, resized or moved
+     - ``make eco-share-case``
+
+``make signoff`` runs the six checks and the floorplan check on the final
+layout after its sign-off, and the six again on the late change's layout
+(against its patched RTL) after that one's.
+
 ``make -k checks`` runs all six on the design, and ``make checks-cases`` runs
 the six bad inputs. A case passes only when its check exits with a miss and
 prints exactly the ``FAIL`` lines listed in the ``.fails`` file beside the
@@ -202,8 +227,11 @@ Port-register skew
 ------------------
 
 ``scripts/check_skew.tcl`` reads the newest of the final, routed and
-clock-tree DEFs with the functional constraints and propagated clocks, and
-estimates the parasitics from the placement. It runs once with the slow
+clock-tree DEFs with the functional constraints and propagated clocks. A
+routed layout is timed on its own extracted wires, written and read back as
+SPEF; a layout without wires, on parasitics estimated from the placement. On
+the final layout of run 16 the estimates put ``xport_push_tready``'s registers
+52.3 ps off the mean and the extracted wires 14.8 ps. It runs once with the slow
 Liberty (SS) and once with the fast (FF). It first requires a built tree, in
 which no register clock pin is on a clock port's own net. Without such a
 database, ``make skew`` fails with ``no clock tree database``.
@@ -325,8 +353,8 @@ Limits of these checks
 * The four-state check runs on the RTL only, with one short sequence of
   transfers. Each reset alone is applied once while no transfer is in flight.
   Resets in mid-traffic are left to the main testbench.
-* The skew check uses parasitics estimated from the placement, not extracted
-  ones. It reads "5% of the period or 30 ps" as whichever is larger, so it is
+* The skew check uses parasitics estimated from the placement on a layout
+  that is not routed yet. It reads "5% of the period or 30 ps" as whichever is larger, so it is
   looser than a reading of whichever is smaller (30 ps on both clocks). Port
   registers are found through the timing graph's fan-in and fan-out, so a
   scan port counts when its path is timed in the functional mode.

@@ -6,13 +6,14 @@ port of a file-storage NIC. It keeps the credits of 512 connections, turns
 each SMB2 READ into RDMA writes pushed from staging followed by a
 send-with-invalidate response, and turns each SMB2 WRITE into RDMA reads
 whose completion releases the request to the host. It is one flat ASAP7
-block of 16 SRAM macros and 52,381 synthesized cells at 1.0 GHz, in an
+block of 16 SRAM macros and 52,365 synthesized cells at 1.0 GHz, in an
 L-shaped outline whose north-east notch holds the RDMA transport engine. The
 NIC carries two copies.
 
 The specification sizes the block at about 50,000 cells. The count above is
 that of 16 read slots, the bottom of the read-slot range, with the macros'
-clock gates (synthesis of the RTL at commit ef265fa). The specification's
+clock gates (sign-off's ``synth_cells`` in the closing run; the synthesis
+report gives 52,381). The specification's
 limit on synthesized cells is set at twice the planned size, because
 synthesis settings alone move a count by about half.
 

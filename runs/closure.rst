@@ -5,7 +5,7 @@ The second sign-off left the static IR drop open (2.52% on VDD and 3.77% on
 VSS against 2%), global routing handed 35 tracks of overflow to the detailed
 router, and setup at SS had 3.0 ps to spare. Runs 12 to 16 took each of these
 to its cause. Run 16 is ``make final`` at commit 7e62ced, and its DEF is
-byte for byte that of run 15.
+byte for byte that of run 15. Its whole sign-off passed.
 
 IR drop
 -------
@@ -140,3 +140,92 @@ mean arrivals are within 15 ps (six BUFx4, 0.8 ps apart in run 13).
 In shift mode the worst setup paths of the second sign-off were the reset
 input into ``u_core_reset`` (905.8 ps) and the AHB address into
 ``ahb_hrdata`` (2,213.8 ps and up), against a 5 ns shift clock.
+
+.. list-table:: Ten worst setup paths, func, SS, closing run (ps)
+   :header-rows: 1
+
+   * - slack
+     - stages
+     - cell
+     - wire
+     - path
+   * - 26.7
+     - 10
+     - 302.8
+     - 16.1
+     - ``stor_tvalid`` to ``u_push_path.u_staging.main_beat[99]``
+   * - 30.8 to 37.3
+     - 9 to 11
+     - 282.9 to 290.3
+     - 15.0 to 20.0
+     - ``stor_tvalid`` to nine more registers of ``u_push_path.u_staging``
+       (``main_beat`` and ``skid_beat``)
+
+The ``cmd_conn`` path has left the list. Every one of the ten now starts at
+``stor_tvalid``, whose budget of the specification leaves 450 ps of the
+period inside the block; its valid fans out through the staging skid buffer
+to the beat registers, 9 to 11 cells with a few ps of wire each, so they are
+bound by logic depth, not by detours. In shift mode the worst paths are the
+reset input into ``u_core_reset`` (846.8 ps), the lockup latch into the
+first ``core_clk`` flop of chain 0 (2,054.5 ps) and the AHB address into
+``ahb_hrdata`` (2,341.8 ps and up). ``scripts/worst_paths.py`` wrote both
+lists from sign-off's layout and SS parasitics, one endpoint a path; its
+stage counts include the launching register.
+
+Closing run
+-----------
+
+``signoff run signoff/peafowl_smbd.toml -j 8 --record`` on the layout of
+run 16 (49 minutes), which wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed       (VDD 1.34%, VSS 1.37%, 8.65 mV)
+   PASS  routing      5 of 5 items passed
+   PASS  clocks       16 of 16 items passed     (slew 32.3 ps, port skew 13.4 ps)
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed       (28 of 30, 18 of 20)
+   SIGNOFF PASS peafowl_smbd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second sign-off (run 11)
+     - closing run (run 16)
+   * - setup slack, func SS
+     - +3.0 ps
+     - +26.7 ps
+   * - setup slack, shift SS
+     - +905.8 ps
+     - +846.8 ps
+   * - hold slack, worst (FF)
+     - +8.3 ps
+     - +13.3 ps
+   * - IR drop VDD, VSS
+     - 2.52%, 3.77%
+     - 1.34%, 1.37%
+   * - power (workload), of it in the macros
+     - 121.1 mW, 99.0 mW
+     - 76.8 mW, 55.0 mW
+   * - clock slew, port skew, latency
+     - 24.2 ps, 14.4 ps, 274 ps
+     - 32.3 ps, 13.4 ps, 298 ps
+   * - global-route overflow before detailed routing
+     - 35 tracks
+     - 0
+   * - DRC, router markers, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+   * - synthesized cells, cell area
+     - 52,371, 11,750 um2
+     - 52,365, 11,734 um2
+
+The own checks on the final layout (``make checks check`` with the final
+netlist and DEF, as ``make signoff`` runs them) passed: equivalence, flow
+gates in both modes, the scan shift through all 16 chains, the four-state
+check, the SLVT share (2.3% of the final cells), port skew (14.8 ps at SS)
+and the floorplan check. The port-skew check first failed there (52.3 ps on
+placement estimates) and was changed to time a routed layout on its
+extracted wires.

@@ -1,19 +1,19 @@
 name,figure,value
 peafowl_smbd,bench_cycles,41841
-peafowl_smbd,bench_grant_latency_cycles,9
+peafowl_smbd,bench_grant_latency_cycles,11
 peafowl_smbd,bench_pull_gbps,78.7
 peafowl_smbd,bench_push_gbps,239.8
 peafowl_smbd,bench_window_cycles,30137
-peafowl_smbd,cell_area_um2,11749.8
+peafowl_smbd,cell_area_um2,11734
 peafowl_smbd,core_area_um2,77009.3
 peafowl_smbd,die_area_um2,79477
 peafowl_smbd,excepted_endpoints,472
 peafowl_smbd,exceptions,10
-peafowl_smbd,hold_slack_ns,0.00829
+peafowl_smbd,hold_slack_ns,0.013343
 peafowl_smbd,max_delays_ns,1
 peafowl_smbd,period_ns,1
-peafowl_smbd,power_mw,121.091
-peafowl_smbd,setup_slack_ns,0.002957
-peafowl_smbd,synth_cells,52371
-peafowl_smbd,timed_endpoints,80046
-peafowl_smbd,wire_length_um,848383
+peafowl_smbd,power_mw,76.8455
+peafowl_smbd,setup_slack_ns,0.026682
+peafowl_smbd,synth_cells,52365
+peafowl_smbd,timed_endpoints,80082
+peafowl_smbd,wire_length_um,824850
