@@ -767,7 +767,8 @@ Contention
      - accepted one a cycle by the priority above; each sees the result of the ones before
    * - credit bank
      - an operation for a bank read in the cycle before, or with its write-back pending
-     - it waits; a bank takes at most one operation every two cycles
+     - it waits, and an operation of another connection whose bank is free may
+       go ahead of it; a bank takes at most one operation every two cycles
    * - staging bank
      - read and write of one bank in one cycle
      - the read goes ahead; the write waits a cycle with ``stor_tready`` 0

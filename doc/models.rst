@@ -321,8 +321,9 @@ Findings on the built credit unit
 ---------------------------------
 
 The built pipeline passes both pipeline runs. These behaviours of
-``rtl/credit_unit.sv`` are not stated in the unit manual (section Credit unit)
-and were modelled as the RTL has them.
+``rtl/credit_unit.sv`` were not stated in the unit manual (section Credit unit)
+and were modelled as the RTL has them. The unit manual and the interface
+manual's table of meeting requests now state them.
 
 #. When the highest-priority operation waits for its bank, C0 takes the next
    one in priority order whose bank is free. The interface manual (section

@@ -144,7 +144,10 @@ registers the bank data; C3 updates the entry, decides grant, park and
 release, and registers the result, which is also the bank's write-back. C0
 issues no read to a bank in the cycle after it read that bank, nor while its
 write-back is pending, so a bank takes at most one operation every two
-cycles and a write-back always retires in the next cycle. The newest C3 result
+cycles and a write-back always retires in the next cycle. When the operation
+of highest priority waits for its bank, C0 takes the next one in priority
+order whose bank is free; a connection lives in one bank, so only operations
+of different connections are reordered. The newest C3 result
 can then never belong to the row being read, and the entry is forwarded in C2
 from the two results before it, so the C3 loop starts from a register.
 
@@ -167,11 +170,12 @@ and adds no register.
 - Parking: a parked send's link is written to its own id through ``link_wr``,
   and appending Y behind tail T writes T's link to Y.
 - Release: C3 consumes a credit for the head, marks a release in flight and
-  strobes ``rel_rd`` and ``tok_rd`` for the head's id. Two cycles later the send
-  leaves on ``send`` (``send_kind``, ``send_tag``, ``send_slot`` and
+  strobes ``rel_rd`` and ``tok_rd`` for the head's id in the next cycle. The
+  outcome enters the release queue three cycles after C3, and the send leaves
+  on ``send`` four cycles after C3 at the earliest (``send_kind``, ``send_tag``, ``send_slot`` and
   ``send_body_length`` from the entry, ``send_token`` from the descriptor
-  bank, ``send_grant`` from C3) and a release-next operation carrying the link
-  enters C0. Release-next moves the head, or, when the link is the released id
+  bank, ``send_grant`` from C3), and a release-next operation carrying the link
+  enters C0, five cycles after C3 at the earliest. Release-next moves the head, or, when the link is the released id
   itself but the tail is another send, reads the link again. A send that arrives
   during a release is appended behind the tail.
 - Header-only messages leave on ``send`` with ``send_header_only`` 1, request
@@ -182,7 +186,10 @@ and adds no register.
   operation but release-next reserves a place in it at C0 and gives the place
   back when it ends with no output, or passes it to its release-next, so a
   release decided at C3 always has room. Release-next enters C0 when its send,
-  cancel or re-read leaves the queue.
+  cancel or re-read leaves the queue. There is one release-next register, so a
+  release or re-read at the head of the queue waits while it is full, and
+  every later entry waits behind it, header-only messages of other connections
+  included; ``send_valid`` can then drop while the queue holds a send.
 
 Read slots (``read_slots``)
 ---------------------------
