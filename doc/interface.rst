@@ -533,7 +533,9 @@ requested - granted)``, or 0 where either difference is not positive.
 Operations on one connection take effect one at a time, in the order in which
 they are accepted at the credit unit. In one cycle the credit unit accepts at
 most one operation, by fixed priority: release-next, received header, AHB
-command, POST, send. The others wait. A send that enters while an earlier send
+command, POST, send. The others wait, but where the operation first in
+priority waits for its credit bank, the next one whose bank is free goes
+ahead; it is always of another connection. A send that enters while an earlier send
 of its connection is being released keeps its place behind it.
 
 A connection is closed after reset and after a CLOSE command. Operations on a
