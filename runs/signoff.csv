@@ -17,3 +17,22 @@ peafowl_smbd,setup_slack_ns,0.026682
 peafowl_smbd,synth_cells,52365
 peafowl_smbd,timed_endpoints,80082
 peafowl_smbd,wire_length_um,824850
+peafowl_smbd_eco,bench_cycles,41841
+peafowl_smbd_eco,bench_grant_latency_cycles,11
+peafowl_smbd_eco,bench_pull_gbps,78.7
+peafowl_smbd_eco,bench_push_gbps,239.8
+peafowl_smbd_eco,bench_window_cycles,30137
+peafowl_smbd_eco,cell_area_um2,11825.8
+peafowl_smbd_eco,core_area_um2,77009.3
+peafowl_smbd_eco,die_area_um2,79477
+peafowl_smbd_eco,eco_changed_pct,1.57913
+peafowl_smbd_eco,excepted_endpoints,472
+peafowl_smbd_eco,exceptions,10
+peafowl_smbd_eco,hold_slack_ns,0.014359
+peafowl_smbd_eco,max_delays_ns,1
+peafowl_smbd_eco,period_ns,1
+peafowl_smbd_eco,power_mw,76.9335
+peafowl_smbd_eco,setup_slack_ns,0.031242
+peafowl_smbd_eco,synth_cells,52567
+peafowl_smbd_eco,timed_endpoints,80082
+peafowl_smbd_eco,wire_length_um,835180
