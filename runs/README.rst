@@ -172,10 +172,19 @@ cell area without taps.
      - 0
      - 0 markers
      - 12,019 cells, 21,438 macros
+   * - run 16, whole sign-off (`closure <closure.rst>`_)
+     - GDS, SIGNOFF PASS
+     - +26.7 (sign-off)
+     - 0
+     - +13.3 (sign-off, FF)
+     - 0
+     - 0 markers, DRC 0, LVS clean
+     - 11,734 cells, 21,438 macros
 
 Cell area counts standard cells, taps and end caps. The stand-in netlist is a
 scratch design with the real ports and macros and generated logic, used only
 while the units were being written. It is not kept in the repository.
 
-``signoff.csv`` holds the main figures of the second sign-off, written by the
-sign-off command's ``--record`` option; its later runs are held to them.
+``signoff.csv`` holds the main figures of the closing runs of the block and of
+its late change, written by the sign-off command's ``--record`` option; its
+later runs are held to them.
