@@ -180,6 +180,14 @@ cell area without taps.
      - 0
      - 0 markers, DRC 0, LVS clean
      - 11,734 cells, 21,438 macros
+   * - late change of the credit rule on run 16 (`late change <eco.rst>`_)
+     - GDS, SIGNOFF PASS
+     - +31.2 (sign-off)
+     - 0
+     - +14.4 (sign-off, FF)
+     - incremental route
+     - 0 markers, DRC 0, LVS clean
+     - 11,826 cells, 21,438 macros
 
 Cell area counts standard cells, taps and end caps. The stand-in netlist is a
 scratch design with the real ports and macros and generated logic, used only
