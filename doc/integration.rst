@@ -106,16 +106,13 @@ Hand-off views
 --------------
 
 The transport team receives the block as a set of views written from one
-routed database by ``make views``. The set of the signed-off database is
-written to ``build/peafowl_smbd/views``, and it is the one to take until the
-late change of the credit rule has passed its own sign-off. The change's
-database then gets its set from the same rules::
-
-   make views VIEWS_DB=build/peafowl_smbd_eco/final VIEWS_DIR=build/peafowl_smbd_eco/views
-
-and that set replaces the first one whole. The late change keeps the outline
-and the pins, so the abstract and the pin table of the two sets should be
-equal, and they must be compared before the old set is withdrawn. Each set holds
+routed database. ``make views`` writes the set of the signed-off database to
+``build/peafowl_smbd/views``, and ``make eco-views`` the set of the late
+change's database to ``build/peafowl_smbd_eco/views``. Both databases have
+passed sign-off, and the late change's set is the one to take for release
+1.0; it replaces the first set whole. The late change keeps the outline and
+the pins: its abstract and pin table are byte for byte those of the first
+set, and its port-register latencies differ by less than 1 ps. Each set holds
 ``manifest.txt`` with the size and SHA-256 of every view. Views of two sets
 must never be mixed, because the models, parasitics and netlist describe one
 layout.
@@ -157,8 +154,10 @@ layout.
      - ``peafowl_smbd_shift.sdc``
      - 561,094
 
-Sizes and the latencies below are from ``make views`` on the layout of run 16
-(``make final`` at commit 7e62ced). Three runs of the views on an earlier
+Sizes and the latencies below are from ``make views`` on the signed-off
+layout of run 16 (``make final`` at commit 7e62ced); the late change's set
+differs in the GDS (148,890,332 bytes), the netlist (10,393,843), the models
+(within 0.1%) and the parasitics (119,331,175 to 119,331,266). Three runs of the views on an earlier
 layout wrote every view with the same SHA-256.
 
 Layout and abstract
