@@ -112,7 +112,7 @@ change's database to ``build/peafowl_smbd_eco/views``. Both databases have
 passed sign-off, and the late change's set is the one to take for release
 1.0; it replaces the first set whole. The late change keeps the outline and
 the pins: its abstract and pin table are byte for byte those of the first
-set, and its port-register latencies differ by less than 1 ps. Each set holds
+set, and its port-register latencies at SS differ by less than 1 ps. Each set holds
 ``manifest.txt`` with the size and SHA-256 of every view. Views of two sets
 must never be mixed, because the models, parasitics and netlist describe one
 layout.
