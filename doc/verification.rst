@@ -403,16 +403,14 @@ write.
 Coverage and mutants
 --------------------
 
-The coverage figures are those of sign-off's coverage check (``--only
-coverage,mutants``) of 2026-12-21 on commit 8825aac with the previous bench,
-run from a tree of links without signoff/pending because sign-off refused to
-start beside a second list of open items. Coverage was not run again with
-this bench. The mutant figures are those of sign-off's mutant check (``--only
-mutants``) of 2026-12-21 on the RTL of commit ef265fa (clock gates in the
-SRAM wrappers) with this bench, which took 886 s. The draw is the same
-as before except for the four mutants in the SRAM wrappers and the clock gate
-(15 to 18), whose lines and source names moved with the new gates. All four
-hit the same cells as before and keep their outcome.
+The coverage and mutant figures are those of the closing sign-off runs of
+2026-12-21: the block's on the RTL of commit ef265fa (clock gates in the
+SRAM wrappers) with this bench, and the late change's on the patched copy with
+the patched bench, which gave the same figures (99.62% of lines, 98.98% of
+branches, 28 of 30 and 18 of 20 mutants). The draw is the same as before
+except for the four mutants in the SRAM wrappers and the clock gate (15 to
+18), whose lines and source names moved with the new gates. All four hit the
+same cells as before and keep their outcome.
 
 .. list-table::
    :header-rows: 1
