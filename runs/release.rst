@@ -1,0 +1,94 @@
+Release 1.0
+===========
+
+The release runs of both configurations (``signoff run ... -j 8 --release``,
+which also holds every figure to ``runs/signoff.csv``), each on the layout that
+``make`` builds from the release commit: the block on the layout of run 16,
+the late change on the layout that ``make eco`` makes from it. Each took
+about an hour; the verdict lines follow as the command printed them.
+
+Block
+-----
+
+``signoff run signoff/peafowl_smbd.toml -j 8 --release``
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 65 s
+   PASS  structure    7 of 7 items passed, 79 s
+   PASS  design       14 of 14 items passed, 85 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 223 s
+   PASS  crossings    5 of 5 items passed, 239 s
+   PASS  coverage     3 of 3 items passed, 281 s
+   PASS  grid         7 of 7 items passed, 615 s
+   PASS  lvs          7 of 7 items passed, 692 s
+   PASS  equiv        6 of 6 items passed, 840 s
+   PASS  placement    4 of 4 items passed, 850 s
+   PASS  rtl          6 of 6 items passed, 871 s
+   PASS  parasitics   3 of 3 items passed, 906 s
+   PASS  electrical   13 of 13 items passed, 906 s
+   PASS  slack        42 of 42 items passed, 910 s
+   PASS  corners      11 of 11 items passed, 910 s
+   PASS  macros       15 of 15 items passed, 1274 s
+   PASS  power        4 of 4 items passed, 1342 s
+   PASS  ir           2 of 2 items passed, 1779 s
+   PASS  routing      5 of 5 items passed, 1932 s
+   PASS  gatesim      24 of 24 items passed, 1957 s
+   PASS  exceptions   3 of 3 items passed, 2820 s
+   PASS  constrained  19 of 19 items passed, 2821 s
+   PASS  clocks       16 of 16 items passed, 2821 s
+   PASS  sdc          23 of 23 items passed, 2822 s
+   PASS  mutants      2 of 2 items passed, 2934 s
+   PASS  drc          3 of 3 items passed, 2982 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS peafowl_smbd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Late change
+-----------
+
+``signoff run signoff/peafowl_smbd_eco.toml -j 8 --release``
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 82 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 113 s
+   PASS  bench        16 of 16 items passed, 266 s
+   PASS  design       14 of 14 items passed, 286 s
+   PASS  coverage     3 of 3 items passed, 367 s
+   PASS  frozen       4 of 4 items passed, 437 s
+   PASS  placement    4 of 4 items passed, 517 s
+   PASS  grid         7 of 7 items passed, 586 s
+   PASS  equiv        6 of 6 items passed, 637 s
+   PASS  crossings    5 of 5 items passed, 704 s
+   PASS  lvs          7 of 7 items passed, 791 s
+   PASS  parasitics   3 of 3 items passed, 882 s
+   PASS  electrical   13 of 13 items passed, 883 s
+   PASS  slack        42 of 42 items passed, 890 s
+   PASS  corners      11 of 11 items passed, 891 s
+   PASS  rtl          6 of 6 items passed, 979 s
+   PASS  macros       15 of 15 items passed, 1096 s
+   PASS  gatesim      24 of 24 items passed, 1201 s
+   PASS  power        4 of 4 items passed, 1273 s
+   PASS  ir           2 of 2 items passed, 1743 s
+   PASS  routing      5 of 5 items passed, 1911 s
+   PASS  exceptions   3 of 3 items passed, 2656 s
+   PASS  constrained  19 of 19 items passed, 2657 s
+   PASS  clocks       16 of 16 items passed, 2657 s
+   PASS  sdc          23 of 23 items passed, 2659 s
+   PASS  drc          3 of 3 items passed, 2775 s
+   PASS  mutants      2 of 2 items passed, 2829 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS peafowl_smbd_eco: 31 passed; not applicable: antenna, levels, faults

@@ -5,90 +5,142 @@ port of a file-storage NIC. It keeps the send and receive credits of 512
 connections, turns each SMB2 READ into RDMA writes pushed from on-block
 staging followed by a send-with-invalidate response, and turns each SMB2
 WRITE into RDMA reads whose completion releases the request to the host. It is
-one flat ASAP7 block of 52,371 synthesized cells and 16 SRAM macros at
+one flat ASAP7 block of 52,365 synthesized cells and 16 SRAM macros at
 1.0 GHz, in an L-shaped outline whose north-east notch holds the RDMA
 transport engine.
 
 ![routed block](runs/routed.png)
 
-The picture is the routed layout of flow run 11, drawn by `flow/picture.tcl`
-with the supply wires left out.
+The picture is the routed layout of run 16, drawn by `flow/picture.tcl` with
+the supply wires left out; `runs/eco_routed.png` is the late change's layout.
 
-**Status: not signed off.** The last whole sign-off run (`signoff run
-signoff/peafowl_smbd.toml -j 8 --record`, on the layout that `make` builds
-from commit 05d032e, run record `runs/second_signoff.rst`) passed 27 checks
-and left the static IR drop open: 2.52% on VDD and 3.77% on VSS against 2%,
-at the register files on the south edge. That item stands in
-`signoff/pending`. The RTL is frozen at commit ad486e4 (`runs/rtl_freeze.rst`).
+**Status: release 1.0, signed off.** Both databases are signed off: the block
+(`signoff/peafowl_smbd.toml`) on the layout that `make final` builds from
+commit 7e62ced (run 16), and the late change of the credit rule
+(`signoff/peafowl_smbd_eco.toml`) on the layout that `make eco` makes from
+it with the patches of `eco/`. Each closing run (`signoff run ... -j 8
+--record`) gave SIGNOFF PASS, and the project's own checks passed on each
+layout (`runs/closure.rst`, `runs/eco.rst`). The release runs
+(`signoff run ... -j 8 --release`) gave SIGNOFF PASS for both, with every
+figure within 2% of `runs/signoff.csv` (`runs/release.rst`). Release 1.0 is
+the commit that carries this README: `make` builds from it the layouts that
+the release runs judged, because the flow's inputs have not changed since
+commit 7e62ced, nor the late change's since commit ac971b4.
+The RTL was frozen at commit ad486e4; its one change since, a clock gate in
+front of each SRAM macro's clock pin (commit ef265fa), was made for the IR
+drop.
 
 ## Targets
 
-Figures are from the second sign-off unless the run column says otherwise.
-Timing through the SRAMs rests on their typical-only Liberty views with a 10%
-derate, and power and IR drop on their Liberty power plus 3 mW each, so
-those figures are estimates.
+Figures are from the closing runs. Timing through the SRAMs rests on their
+typical-only Liberty views with a 10% derate, and power and IR drop on their
+Liberty power plus 3 mW each, so those figures are estimates.
 
-| target | limit | measured | status | run |
-|---|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, func | 0 ps | +3.0 ps | met | second sign-off |
-| setup, shift at 5.0 ns | 0 ps | +905.8 ps | met | second sign-off |
-| hold, SS, TT and FF, both modes | 0 ps | +8.3 ps (FF) | met | second sign-off |
-| uncertainty, port budgets, derates | as specified | sdc, constrained, exceptions pass | met | second sign-off |
-| clock slew at typical | 60 ps | 24.2 ps | met | second sign-off |
-| port-register skew | 30 ps | 14.4 ps | met | second sign-off |
-| static IR drop per rail, 3 mW per SRAM | 2% | 2.52% VDD, 3.77% VSS | **open** | second sign-off |
-| SLVT share of cells | 32% | 1.6% (final netlist) | met | `make slvt`, flow run 11 |
-| scan chains | 16, balanced | 16 chains of 1,128 to 1,129 flops | met | `make check`, flow run 11 |
-| starting utilization over the L | 53% | 52.8% (53.0% at RTL freeze) | met | `make check`, flow run 11 |
-| signal layers | M1 to M7 | routing check passes | met | second sign-off |
-| DRC, LVS, router | no marker | 0, clean, 0 | met | second sign-off |
-| READ payload on `xport_push_*` | 200 Gb/s | 239.8 Gb/s | met | workload run of the bench |
-| grant to first work request | 12 cycles | 9 cycles | met | grant_latency run of the bench |
-| bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12; 99.6% lines, 99.0% branches; 28 and 17 | met | second sign-off |
-| size | about 50,000 cells | 52,371 synthesized | 4.7% over | second sign-off |
+| target | limit | block (run 16) | late change |
+|---|---|---|---|
+| setup, SS 0.63 V 100 C, 5% OCV, func | 0 ps | +26.7 ps | +31.2 ps |
+| setup, shift at 5.0 ns | 0 ps | +846.8 ps | +846.8 ps |
+| hold, SS, TT and FF, both modes | 0 ps | +13.3 ps (FF) | +14.4 ps (FF) |
+| uncertainty, port budgets, derates | as specified | sdc, constrained, exceptions pass | pass |
+| clock slew at typical | 60 ps | 32.3 ps | 32.3 ps |
+| port-register skew | 30 ps | 13.4 ps | 13.7 ps |
+| static IR drop per rail, 3 mW per SRAM | 2% | 1.34% VDD, 1.37% VSS | 1.34% VDD, 1.37% VSS |
+| power on the sustained workload | none | 76.8 mW, 55.0 mW in the macros | 76.9 mW |
+| outline (die area as sign-off reads it) | 79,477 um2 | 79,477 um2 | 79,477 um2, outline, pins and pin order frozen |
+| SLVT share of cells | 32% | 2.3% (final DEF) | 3.3% (final DEF) |
+| scan chains | 16, balanced | 16 chains of 1,128 to 1,129 flops | the same chains |
+| starting utilization over the L | 53% | 52.8% | not changed |
+| signal layers | M1 to M7 | routing check passes | passes |
+| global-route overflow before detailed routing | 0 | 0 | incremental route, 0 router markers |
+| DRC, LVS, router | no marker | 0, clean, 0 | 0, clean, 0 |
+| READ payload on `xport_push_*` | 200 Gb/s | 239.8 Gb/s | 239.8 Gb/s |
+| grant to first work request | 12 cycles | 11 cycles | 11 cycles |
+| bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12; 99.6% lines, 99.0% branches; 28 and 18 | 12 of 12; 99.6%, 99.0%; 28 and 18 |
+| size (synthesized cells) | about 50,000 (ceiling 100,000) | 52,365 | 52,567 |
+| placed instances changed by the late change | under 2% | | 1.58% (1,044 added, 93 removed, 17 resized, 9 moved) |
 
-The size is the smallest that the read-slot range allows (`runs/read_slots.rst`).
-At 16 read slots the WRITE side moves 78.7 Gb/s in the workload run
-(`pull_gbps`), about half of what 32 slots would give.
+Every figure in the block's column is from the block's closing run and every
+one in the late change's from its own, except the SLVT share, scan chains and
+utilization, which come from `make checks check` on the same layouts, and the
+payload and grant figures, which come from the bench's workload and
+grant_latency runs inside those sign-off runs.
 
-Sign-off reads the polygon die as its bounding box, so its
-`utilisation_pct` (43.5%) and `die_area_um2` (79,477) include the notch; the
-L's own figures are in `runs/rtl_freeze.rst`.
+At 16 read slots, the bottom of the read-slot range (`runs/read_slots.rst`),
+the WRITE side moves 78.7 Gb/s in the workload run (`pull_gbps`), about half
+of what 32 slots would give. Sign-off reads the polygon die as its bounding
+box, so its `utilisation_pct` (43.5%) and `die_area_um2` (79,477) include
+the notch; the L's own figures are in `runs/rtl_freeze.rst`.
+
+## Open items
+
+Nothing fails under sign-off, and `signoff/pending` is empty. These are
+left, each with its reason:
+
+- The `make signoff` target was not run as one command from an empty
+  `build/`. The closing runs are its steps, run one by one in this checkout
+  with `--record` added: `make final` (run 16 rebuilt every stage from
+  synthesis and wrote the same DEF as run 15), `make views`, the block's
+  sign-off, `make checks check` on the final layout, `make eco`,
+  `make eco-views`, the late change's sign-off and `make checks` on its
+  layout. CI passed on a fresh clone of commit f8b8af4 with an empty HOME
+  (16 steps passed, 0 failed, about 40 minutes beside a sign-off run).
+- The pull side (RDMA reads for SMB2 WRITE) moves 78.7 Gb/s at 16 read slots;
+  200 Gb/s would take 32 slots and about 59,000 cells. The specification's
+  owner decides whether the pull side must reach it.
+- Sign-off reads the polygon die as its bounding box; the LEF abstract gives
+  the bounding box as its size, and the notch is free on every layer
+  (doc/integration.rst, Hand-off views).
+- Four mutants survive, 28 of 30 and 18 of 20 caught (doc/verification.rst):
+  11 and 15 change no output by the arguments given there (15 only without
+  delays), 95 only delays a WRITE or POST behind held storage items, on which
+  the interface manual sets no bound, and 106 is argued unobservable because
+  the segment queue never fills (a probe's finding, not a proof).
+- The grant budget of 12 cycles has no margin when headers arrive back to
+  back: a probe with 3, 5 and 7 headers ahead reached exactly 12 cycles; the
+  bench checks the case of 4 ahead.
+- The ECO stage's branches for new registers, output ports, tie cells and
+  removed registers have not been exercised, because the credit-rule change
+  needs none of them.
+- The timing models hold the block's derates, leave out the `-to`
+  exceptions between the two clocks, and rest on typical-only SRAM views; the
+  three SPEF files hold the same parasitics, because the kit has one set of
+  extraction rules. The abstract has not been placed in a top level.
+- Known weaknesses of the design, kept as they are: the 16-entry WRITE queue
+  can hold a POST behind WRITEs waiting for read slots; more than 256
+  rejected requests ahead of a stalled storage item, and rebinding a
+  connection index early, are host obligations not blocked in hardware;
+  `push_path` and `cpl_unit` take `xport_push_tready` and `host_cpl_ready`
+  straight into their output register enables.
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the flow's gates, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, the floorplan, X, SLVT and scan-shift checks, and every own check on its bad input |
-| `make` | every stage to GDS (synthesis, floorplan, placement, clock tree, routing, final) and the floorplan check |
-| `make signoff` | the whole sign-off run on the final layout |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the flow's gates, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, the floorplan, X, SLVT and scan-shift checks, every own check on its bad input, and the late change's patches with its bench |
+| `make` | every stage to GDS, the floorplan check, the hand-off views, the late change and its views |
+| `make signoff` | the whole sign-off of the block and then of the late change, each followed by the project's own checks on its layout |
+| `make views` | the hand-off views of the signed-off layout (`make eco-views` for the late change's) |
+| `make eco` | the late change on the signed-off database: patched sources, synthesis, cones, layout, share of changed instances |
 | `make checks` | the project's own checks beside sign-off |
 | `make model` | the Murphi models of the credit protocol (outside CI; needs the rumur package) |
 
 Sign-off is the machine's `signoff` command, configured in `signoff/`; it is
 a required tool. The synthesis, layout, simulation and equivalence tools, their
 versions, and which of them runs each step are listed in `tools/README.rst`.
-Build results go to `build/`, which each stage redoes only when the content of
-its inputs changes.
+The late change also needs z3. Build results go to `build/`, which each stage
+redoes only when the content of its inputs changes.
 
 ## Documents
 
 | document | contents |
 |---|---|
 | `doc/plan.rst` | the specification: operation, sizes, credit pipeline, clocks, floorplan |
-| `doc/interface.rst` | ports, formats, registers, credit rules, resets and contention outcomes |
+| `doc/interface.rst` | ports, formats, registers, credit rules (the late change among them), resets and contention outcomes |
 | `doc/units.rst` | the contracts between the units |
-| `doc/floorplan.rst` | outline, macros, pins, power grid and scan |
-| `doc/integration.rst` | what the transport engine, host and chip must provide |
+| `doc/floorplan.rst` | outline, macros, pins, power grid with its drop budget, and scan |
+| `doc/integration.rst` | what the transport engine, host and chip must provide, and the hand-off views |
 | `doc/design_review.rst` | the plan reviews and what covers each finding |
 | `doc/models.rst` | the Murphi models and their findings |
 | `doc/verification.rst` | the testbench's runs, checks and results |
 | `doc/checks.rst` | the project's own checks beside sign-off |
 | `runs/README.rst` | the run table and a record of each run that decided something |
-
-## Not done
-
-The late change of the credit rule (an ECO on the signed-off database, with
-its own sign-off configuration) and the hand-off views (LEF, Liberty, SPEF,
-pin order) are not built yet. Spare gates and flops for the change are placed
-beside the credit unit.
