@@ -294,6 +294,34 @@ The ``hclk`` tree is lengthened at its root by six buffers to arrive with
 ``core_clk``'s, so that shift mode, which clocks both in phase, needs no hold
 delay on the paths between them.
 
+Accuracy of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A top level that times the block from its models must see, on every path
+that crosses the block's edge, nearly the slack that flat timing of the
+block's netlist and parasitics gives. The models are held to this bar, at
+SS, TT and FF, setup and hold, on both copies of the trial top level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - difference, model slack minus flat slack
+     - limit
+     - reason
+   * - optimism (model slack higher)
+     - 5 ps
+     - half of the block's smallest hold margin at release 1.0 (+13.3 ps)
+       less the 4 to 6 ps by which hold inside a block is known to read worse
+       in flat timing than alone
+   * - pessimism (model slack lower)
+     - 20 ps
+     - 2% of the ``core_clk`` period, below the block's worst setup margin
+       at release 1.0 (+26.7 ps), so that a model never turns a met path
+       into a miss that the flat top does not have
+
+A path beyond either limit is a fault of the view, to be fixed in its
+generator or listed with its cause.
+
 Not checked
 ~~~~~~~~~~~
 
