@@ -239,8 +239,9 @@ database, ``make skew`` fails with ``no clock tree database``.
 The port registers are those that an input reaches on a timed path (a path
 with a finite slack) and those that drive a timed output. For each clock, the
 mean of their clock arrivals is the insertion delay. For each port, the offset
-of its first and of its last register from that mean must be within 5% of the
-period or 30 ps, whichever is larger: 50 ps on ``core_clk`` and 100 ps on
+of its first and of its last register from that mean must be within the
+plan's limit (Peafowl-SMBD plan, Clocks and modes): 5% of the period or
+30 ps, whichever is larger, which is 50 ps on ``core_clk`` and 100 ps on
 ``hclk``. The table of every port is written to
 ``build/checks/skew/port_skew_SS.txt`` and ``port_skew_FF.txt``.
 

@@ -91,9 +91,11 @@ bump sites at a 50 um pitch for each rail, both rails with a row 12.5 um
 above the south edge and every 50 um above it. The feed points assume that
 the bump grid is aligned with the block's origin; the top level must confirm
 this or give the real bump positions, from which the IR-drop figure is
-recomputed. The block's own static drop, at 76.8 mW on the bench's sustained
-workload at SS with 3 mW for each SRAM, is 1.20% of VDD and 1.27% of VSS with
-ideal bumps (run 12). The chip's drop from its supply to the bumps comes on
+recomputed. The block's own static drop, on the bench's sustained workload
+at SS with 3 mW for each SRAM, is 1.34% of VDD and 1.37% of VSS with ideal
+bumps: 76.8 mW in the closing sign-off run of the block (run 16), and
+76.9 mW with the same drop in the closing run of the late change, whose
+views are the ones to take. The chip's drop from its supply to the bumps comes on
 top and must stay within what is left of the 2% budget.
 
 Scan is inserted in the layout: 16 chains from ``scan_in[i]`` to

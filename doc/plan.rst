@@ -163,6 +163,38 @@ Clocks, resets and modes
      - 2.0 ns, asynchronous
      - AHB-Lite register file
 
+Both clock trees are held to the same limits, which the specification takes
+from sign-off's clock rules for ASAP7 (``signoff help timing``, clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - rule
+     - ``core_clk``
+     - ``hclk``
+   * - setup uncertainty
+     - specification
+     - 30 ps
+     - 60 ps
+   * - hold uncertainty
+     - specification
+     - 8 ps
+     - 8 ps
+   * - clock slew at a register pin, typical corner
+     - 60 ps
+     - 60 ps
+     - 60 ps
+   * - port-register skew, every corner
+     - 5% of the period or 30 ps, whichever is larger, from the mean
+       arrival at the clock's port registers
+     - 50 ps (250 ps in shift)
+     - 100 ps (250 ps in shift)
+
+The port-register skew limit is the one that sign-off reports ("at most
+0.05" ns on ``core_clk``), that the README's target table gives, and that the
+project's own skew check (doc/checks.rst) applies.
+
 ``core_rst_n`` is asserted asynchronously and released through
 ``reset_sync``. It is the reset of the whole port: the transport engine's
 interface logic and the host's sources take it too. The transport also drops

@@ -30,8 +30,8 @@ set corner $::env(CORNER)
 set failures 0
 file mkdir $::env(REPORT_DIR)
 
-# a port register is off by at most 5% of its clock's period or 30 ps from the mean of the port
-# registers of that clock, whichever is larger
+# the plan's port-register skew limit (Clocks and modes): 5% of the clock's period or 30 ps from
+# the mean of that clock's port registers, whichever is larger
 set skew_share 0.05
 set skew_floor_ps 30.0
 

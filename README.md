@@ -43,7 +43,7 @@ Liberty power plus 3 mW each, so those figures are estimates.
 | hold, SS, TT and FF, both modes | 0 ps | +13.3 ps (FF) | +14.4 ps (FF) |
 | uncertainty, port budgets, derates | as specified | sdc, constrained, exceptions pass | pass |
 | clock slew at typical | 60 ps | 32.3 ps | 32.3 ps |
-| port-register skew | 30 ps | 13.4 ps | 13.7 ps |
+| port-register skew from the mean, func (doc/plan.rst, Clocks and modes) | 50 ps `core_clk`, 100 ps `hclk` | 13.4 ps, 1.8 ps | 13.7 ps, 1.8 ps |
 | static IR drop per rail, 3 mW per SRAM | 2% | 1.34% VDD, 1.37% VSS | 1.34% VDD, 1.37% VSS |
 | power on the sustained workload | none | 76.8 mW, 55.0 mW in the macros | 76.9 mW |
 | outline (die area as sign-off reads it) | 79,477 um2 | 79,477 um2 | 79,477 um2, outline, pins and pin order frozen |
