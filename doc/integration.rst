@@ -104,6 +104,36 @@ chain 0 passes from the ``hclk`` flops to the ``core_clk`` flops. The chains
 invert (ASAP7's scan flop has only QN), and their order follows placement.
 The SRAMs are on no chain; their clock gates have the test enable tied low.
 
+Memory test
+~~~~~~~~~~~
+
+The block has no memory built-in self-test and no test access to its
+sixteen SRAMs, and scan does not reach them or the logic that only they
+observe. On the NIC the macros can be exercised only through the block's
+function, which gives no stated fault coverage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - reached through
+   * - credit banks (2, ``u_credit_unit``)
+     - ``CONN_CMD`` OPEN writes an entry and READ returns it in
+       ``CONN_ENTRY0`` to ``3``, so every row can be written and read back,
+       with the patterns that OPEN can write (send credits, requested counts
+       and the state bits it sets)
+   * - staging (8, ``u_push_path``)
+     - READ payload from ``stor_*`` leaves unchanged on ``xport_push_*``, so
+       a pattern in the payload passes every ring row that it fills
+   * - descriptor banks (4, ``u_desc_unit``) and request table (2,
+       ``u_req_table``)
+     - request traffic only, with no way to read a row back
+
+No test of this kind has been written or run. Whether the chip adds a memory
+test (a BIST collar in the SRAM wrappers of ``rtl/`` would change the RTL
+and every later step) or ships the macros untested is open, and the README
+lists it.
+
 Hand-off views
 --------------
 

@@ -105,6 +105,10 @@ left, each with its reason:
   exceptions between the two clocks, and rest on typical-only SRAM views; the
   three SPEF files hold the same parasitics, because the kit has one set of
   extraction rules. The abstract has not been placed in a top level.
+- The sixteen SRAMs have no memory test: no BIST, no test access, and
+  scan does not reach them. On the NIC they can be exercised only through
+  the block's function (doc/integration.rst, Memory test), which gives no
+  stated fault coverage; no such test has been written.
 - Known weaknesses of the design, kept as they are: the 16-entry WRITE queue
   can hold a POST behind WRITEs waiting for read slots; more than 256
   rejected requests ahead of a stalled storage item, and rebinding a
