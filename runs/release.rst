@@ -92,3 +92,27 @@ Late change
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS peafowl_smbd_eco: 31 passed; not applicable: antenna, levels, faults
+
+One command from an empty build folder
+--------------------------------------
+
+``make signoff`` was run once as one command on a fresh clone of release 1.0
+(commit b99d84a) with an empty ``build/``. It rebuilt every stage from
+synthesis, wrote the views of both layouts, and ran both sign-offs and the
+project's own checks, in 61 minutes. Its lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS peafowl_smbd: 30 passed; not applicable: frozen, antenna, levels, faults
+   0 failed
+   1.59% against 2%
+   SIGNOFF PASS peafowl_smbd_eco: 31 passed; not applicable: antenna, levels, faults
+   0 failed
+   make signoff: every step passed
+
+The first ``0 failed`` is the own checks on the final layout, the share is the
+late change's, and the second ``0 failed`` is the own checks on its layout.
+The block read setup +26.7 ps (func, SS), hold +13.3 ps (FF), IR drop 1.37%
+and 76.8 mW; the late change setup +31.2 ps, hold +14.4 ps, IR drop 1.37%,
+with 1,044 instances added, 93 removed, 17 resized and 9 moved. Every figure
+equals the README's.

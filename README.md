@@ -26,6 +26,12 @@ figure within 2% of `runs/signoff.csv` (`runs/release.rst`). Release 1.0 is
 the commit that carries this README: `make` builds from it the layouts that
 the release runs judged, because the flow's inputs have not changed since
 commit 7e62ced, nor the late change's since commit ac971b4.
+`make signoff` also ran as one command on a fresh clone of release 1.0 with
+an empty `build/`: 61 minutes, both sign-offs SIGNOFF PASS, the own checks
+0 failed on both layouts, and every figure equal to the table below
+(`runs/release.rst`). CI passed on a fresh clone of commit f8b8af4 with an
+empty HOME (16 steps passed, 0 failed, about 40 minutes beside a sign-off
+run).
 The RTL was frozen at commit ad486e4; its one change since, a clock gate in
 front of each SRAM macro's clock pin (commit ef265fa), was made for the IR
 drop.
@@ -76,14 +82,6 @@ the notch; the L's own figures are in `runs/rtl_freeze.rst`.
 Nothing fails under sign-off, and `signoff/pending` is empty. These are
 left, each with its reason:
 
-- The `make signoff` target was not run as one command from an empty
-  `build/`. The closing runs are its steps, run one by one in this checkout
-  with `--record` added: `make final` (run 16 rebuilt every stage from
-  synthesis and wrote the same DEF as run 15), `make views`, the block's
-  sign-off, `make checks check` on the final layout, `make eco`,
-  `make eco-views`, the late change's sign-off and `make checks` on its
-  layout. CI passed on a fresh clone of commit f8b8af4 with an empty HOME
-  (16 steps passed, 0 failed, about 40 minutes beside a sign-off run).
 - The pull side (RDMA reads for SMB2 WRITE) moves 78.7 Gb/s at 16 read slots;
   200 Gb/s would take 32 slots and about 59,000 cells. The specification's
   owner decides whether the pull side must reach it.
