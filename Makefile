@@ -29,8 +29,8 @@ ROUTE := $(BUILD)/route
 FINAL := $(BUILD)/final
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
-.PHONY: all synth floorplan place cts route final signoff check check-cases clean views eco-views FORCE
-all: final check views eco eco-views
+.PHONY: all synth floorplan place cts route final signoff check check-cases clean views eco-views eco-picture FORCE
+all: final check views eco eco-views eco-picture
 
 synth: $(SYNTH)/$(DESIGN).v
 floorplan: $(FLOORPLAN)/$(DESIGN).def
@@ -71,13 +71,14 @@ $(FINAL)/inputs.sha256: $(ROUTE)/$(DESIGN).def flow/finish.tcl flow/stream.py $(
 
 include tools/flow.mk
 
-# pictures of the placed and the routed block, drawn by OpenROAD from the DEF
-$(PLACE)/$(DESIGN).png: $(PLACE)/$(DESIGN).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE=$@ openroad -no_init -exit flow/picture.tcl > $(PLACE)/picture.log 2>&1
+# pictures of the placed and the routed block, drawn from the DEF by KLayout's Python
+PICTURE = $(KLAYOUT_PYTHON) scripts/picture.py --lef $(LEF_FILES)
 
-$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE=$@ RESOLUTION=$(PICTURE_RESOLUTION) \
-	  openroad -no_init -exit flow/picture.tcl > $(FINAL)/picture.log 2>&1
+$(PLACE)/$(DESIGN).png: $(PLACE)/$(DESIGN).def scripts/picture.py
+	$(PICTURE) --def $< --title "$(DESIGN): placed" -o $@ > $(PLACE)/picture.log 2>&1 || { tail -5 $(PLACE)/picture.log; exit 1; }
+
+$(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def scripts/picture.py
+	$(PICTURE) --def $< --title "$(DESIGN): routed" -o $@ > $(FINAL)/picture.log 2>&1 || { tail -5 $(FINAL)/picture.log; exit 1; }
 
 # layout: the routed DEF with the kit's cell layouts; the SRAMs have no GDS and stay black boxes
 export GDS_FILES := $(VT_FLAVOURS:%=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds)
@@ -133,7 +134,16 @@ eco-views:
 # the late change on the signed-off database
 -include tools/eco.mk
 
+eco-picture: $(ECO_FINAL)/$(DESIGN).png
+$(ECO_FINAL)/$(DESIGN).png: $(ECO_FINAL)/$(DESIGN).def scripts/picture.py
+	$(PICTURE) --def $< --title "$(DESIGN), late change: routed" -o $@ > $(ECO_FINAL)/picture.log 2>&1 || \
+	  { tail -5 $(ECO_FINAL)/picture.log; exit 1; }
+
 -include tools/views.mk
+
+# the trial top level with two copies of the late change's views, and its timing against flat
+-include tools/trial.mk
+-include trial/correlation.mk
 
 # continuous integration, the README's test command
 .PHONY: ci

@@ -11,7 +11,7 @@ transport engine.
 
 ![routed block](runs/routed.png)
 
-The picture is the routed layout of run 16, drawn by `flow/picture.tcl` with
+The picture is the routed layout of run 16, drawn by `scripts/picture.py` with
 the supply wires left out; `runs/eco_routed.png` is the late change's layout.
 
 **Status: release 1.0, signed off.** Both databases are signed off: the block
