@@ -11,7 +11,7 @@ VIEWS_INPUTS = $(VIEWS_DB)/$(DESIGN).odb $(VIEWS_DB)/$(DESIGN).def $(VIEWS_DB)/$
 views_libs = $(subst _$(LIB_CORNER)_,_$(1)_,$(CELL_LIBS)) $(MACROS:%=$(LIB_DIR)/%.lib)
 
 VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .pins.csv \
-  $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_CORNERS:%=_%.spef) $(VIEWS_MODES:%=_%.sdc))
+  $(VIEWS_CORNERS:%=_%.lib) $(VIEWS_CORNERS:%=_%.spef) $(VIEWS_MODES:%=_%.sdc) _top.sdc)
 
 .PHONY: views-table pin-order-case
 
@@ -43,6 +43,10 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_REPORTS)/database.sha256 constraints/%.sdc
 	VIEWS_DB=$(VIEWS_DB) MODE_SDC=constraints/$*.sdc VIEWS_SDC=$@ \
 	  laypnr -exit flow/views_mode.tcl > $(VIEWS_REPORTS)/mode_$*.log 2>&1 || \
 	  { tail -20 $(VIEWS_REPORTS)/mode_$*.log; rm -f $@; exit 1; }
+
+# what a top level adds for each timing model: the models' data-arc derates and the cut scan path
+$(VIEWS_DIR)/$(DESIGN)_top.sdc: $(VIEWS_REPORTS)/database.sha256 flow/views_top.sdc
+	cp flow/views_top.sdc $@
 
 # The models are written from the functional constraints without the inputs' driving cell. Its
 # delay would otherwise be counted into every arc from a port, and counted again by the top's driver.
