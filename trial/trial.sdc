@@ -32,12 +32,6 @@ if {[llength $sram_cells]} {
   set_timing_derate -late 1.10 -cell_delay $sram_cells
 }
 
-# the timing models already hold the block's derates
-set models [get_lib_cells -quiet */peafowl_smbd]
-if {[llength $models]} {
-  set_timing_derate -early 1.0 -cell_delay $models
-  set_timing_derate -late 1.0 -cell_delay $models
-}
 
 # drivers and loads outside the top
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -92,3 +86,6 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+
+# what the block's views ask of a top level for each copy
+source $::env(TRIAL_VIEWS)/peafowl_smbd_top.sdc
