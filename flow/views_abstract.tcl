@@ -11,8 +11,10 @@ write_verilog -remove_cells $::env(FILL_CELLS) $out/$::env(DESIGN).v
 write_abstract_lef -bloat_occupied_layers $lef.full
 
 # Pad holds nothing of the block, but the writer closes it too. It is left open because the
-# chip's bumps stand there over the M9 supply pins.
-set open_layers {Pad}
+# chip's bumps stand there over the M9 supply pins. M9 holds only the supply straps, which are
+# the VDD and VSS pins and start 2.151 um inside the edge, so an obstruction there would keep
+# the top's own M9 straps from reaching them; it is left open as well.
+set open_layers {Pad M9}
 
 # The writer closes the whole bounding box, the notch included, since it ignores a polygon die.
 # The obstructions are cut back to the L here so that the notch is free on every layer. The
