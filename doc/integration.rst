@@ -142,7 +142,7 @@ routed database. ``make views`` writes the set of the signed-off database to
 ``build/peafowl_smbd/views``, and ``make eco-views`` the set of the late
 change's database to ``build/peafowl_smbd_eco/views``. Both databases have
 passed sign-off, and the late change's set is the one to take for release
-1.0; it replaces the first set whole. The late change keeps the outline and
+1.1; it replaces the first set whole. The late change keeps the outline and
 the pins: its abstract and pin table are byte for byte those of the first
 set, and its port-register latencies at SS differ by less than 1 ps. Each set holds
 ``manifest.txt`` with the size and SHA-256 of every view. Views of two sets
@@ -160,7 +160,7 @@ layout.
      - 147,418,822
    * - abstract
      - ``peafowl_smbd.lef``
-     - 192,544
+     - 192,447
    * - netlist
      - ``peafowl_smbd.v``
      - 10,286,764
@@ -185,6 +185,9 @@ layout.
    * - constraints, shift mode
      - ``peafowl_smbd_shift.sdc``
      - 561,094
+   * - constraints that a top level adds for each copy
+     - ``peafowl_smbd_top.sdc``
+     - 1,303
 
 Sizes and the latencies below are from ``make views`` on the signed-off
 layout of run 16 (``make final`` at commit 7e62ced); the late change's set
@@ -199,15 +202,40 @@ The GDS is the one that the flow streams, copied unchanged. The SRAMs have no
 layout in the kit and are placed as empty cells.
 
 The abstract gives ``SIZE 345.492 BY 230.04``, the bounding box of the L. Every
-layer from the implants to M9 is closed over the L by an obstruction, and the
+layer from the implants to M8 is closed over the L by an obstruction, and the
 notch is free on every layer. The kit's technology LEF defines no OVERLAP
-layer, so the L itself cannot be stated in the abstract: a top-level tool
-reads the block as its bounding box and must be allowed to place the
-transport engine in the notch. The DEF's polygon die and the GDS give the
-true outline. The signal pins stand on M4 to M7 as placed, 0.5 um deep from
-the edge and inside the obstruction of their layer, so they are reached from
-outside the outline. VDD and VSS are the M9 straps of the grid. The Pad layer
-is left open for the bumps over the block.
+layer, so the L itself cannot be stated in the abstract. The DEF's polygon die
+and the GDS give the true outline. The signal pins stand on M4 to M7 as
+placed, 0.5 um deep from the edge and inside the obstruction of their layer,
+so they are reached from outside the outline. VDD and VSS are the M9 straps of
+the grid, 2.0 um wide on a 50 um pitch, starting 2.151 um inside the edge.
+M9 holds nothing else, so it has no obstruction and the top's own M9 straps
+can be laid over the pins. The Pad layer is left open for the bumps over the
+block.
+
+A top built with OpenROAD's placer and legalizer reads a block as its SIZE
+rectangle, and then places nothing in the notch, even with an OVERLAP layer
+added (runs/trial.rst). The top must therefore read a copy of the abstract
+whose SIZE is the west part of the L and remove its own rows under the rest
+of the L:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting of the top
+     - value
+   * - SIZE in the top's copy of the abstract
+     - ``SIZE 172.746 BY 230.040`` (``trial/abstract_lef.py --cut-size``)
+   * - rows removed under the east part of the L
+     - from x = 172.746 - 2.16 to 345.492 + 2.16 um and from y = -2.16 to
+       115.02 + 2.16 um of the copy's origin, as the placer's halo of
+       2.16 um around the rest of the copy
+   * - copy's origin
+     - x a multiple of 1.728 um and y a multiple of 0.192 um of the top's
+       origin, so that every pin is on the top's tracks
+
+The notch-floor pins and three south pins then lie outside the stated SIZE,
+which the router and the pin check accept.
 
 The pin table lists every signal pin with its direction, edge, order along
 the edge, layer and position. The edges are ``south``, ``notch_floor``,
@@ -235,15 +263,27 @@ under a 10% derate. Every arc whose path passes an SRAM is therefore an
 estimate, and so are the SS and FF models as a whole. The setup and hold
 arcs include the block's derates (5% on cells and nets, 10% on the SRAMs):
 at SS the setup arc of ``xport_hdr_valid`` is 191.8 ps with them, and 160.2 ps
-in a trial model written without them. A derate that the top puts on the model cell counts the block's
-variation a second time. The clock tree path arcs are written without
-derates.
+in a trial model written without them. The clock-to-output arcs and the clock
+tree path arcs hold no derate. A single delay table cannot hold both the
+early and the late derate, so the top derates the clock-to-output arcs as it
+derates its own cells, and leaves the check arcs and the clock tree path arcs
+as written. ``peafowl_smbd_top.sdc`` sets exactly this for the model cell
+(data arcs 0.95 and 1.05, clock arcs and checks 1.0). Without it, in the
+trial top of release 1.0's views, every output path read 10 to 35 ps
+optimistic against flat timing.
 
 The model writer leaves out path exceptions that name a ``-to``. Those of the
 functional constraints are the bounds between ``core_clk`` and ``hclk`` and
-their hold exclusions, so a port path that crosses between the two clocks is
-timed in the model as a single-cycle path, which is tighter than the block's
-own constraints.
+their hold exclusions. Timed alone with those four lines taken out, the block
+has exactly one port path whose launch and capture clocks differ at SS, TT
+and FF: ``scan_in[0]``, which a ``core_clk`` budget drives into the scan input
+of the first flop of chain 0, an ``hclk`` register. In functional mode
+``scan_en`` is 0 and that input is never selected, but the scan flop's check
+has no condition on it. ``peafowl_smbd_top.sdc`` cuts this path for each
+instance, from ``core_clk`` through ``scan_in[0]`` to ``hclk``. No other
+boundary path depends on the left-out exceptions. The file names the top's
+clocks ``core_clk`` and ``hclk``; a top whose clocks have other names edits
+those two names.
 
 OpenSTA reads each model back (``read_liberty``) and times paths through it.
 Each model has 591 setup, 590 hold and 974 clock-to-output arc sets. OpenSTA's
@@ -354,12 +394,28 @@ SS, TT and FF, setup and hold, on both copies of the trial top level:
 A path beyond either limit is a fault of the view, to be fixed in its
 generator or listed with its cause.
 
+Trial top level
+~~~~~~~~~~~~~~~
+
+``make trial`` builds ``peafowl_nic_trial`` from the late change's views:
+two copies one above the other, R0, 250.176 um apart, with a stand-in for
+each port's transport engine in its notch, one register on every notch port
+(runs/trial.rst). It places, builds the clock tree and the power grid, and
+routes with no overflow and no router marker, and every signal pin of both
+copies is reached. The top's M9 straps lie over every supply pin of both
+copies. The stand-ins are clocked within 9 ps of each copy's pin arrival plus
+the mean latency above.
+
+``make correlation`` times the routed trial at SS, TT and FF with each copy
+as its model and flat, from its netlist and parasitics, and compares every
+boundary path against the bar above (runs/correlation.rst).
+
 Not checked
 ~~~~~~~~~~~
 
-The abstract has not been placed and routed in a top level, so pin access
-through the obstructions is untried. The timing models have not been
-compared with flat timing of the block inside a top.
+No GDS of a top was merged, and no DRC deck or LVS was run on one. A
+mirrored copy was not tried. The shift-mode constraints were not tried at a
+top.
 
 Late change
 -----------

@@ -188,6 +188,15 @@ cell area without taps.
      - incremental route
      - 0 markers, DRC 0, LVS clean
      - 11,826 cells, 21,438 macros
+   * - trial top level, two copies of the late change's views
+       (`trial top level <trial.rst>`_, `correlation <correlation.rst>`_)
+     - detailed route and extraction of the top
+     - -19.9 (SS, extracted)
+     - -49.7
+     - +8.5 (FF, extracted)
+     - 0
+     - 0 markers
+     - 1,114 stand-ins, 3,517 hold buffers, 2 copies
 
 Cell area counts standard cells, taps and end caps. The stand-in netlist is a
 scratch design with the real ports and macros and generated logic, used only

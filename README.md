@@ -12,7 +12,10 @@ transport engine.
 ![routed block](runs/routed.png)
 
 The picture is the routed layout of run 16, drawn by `scripts/picture.py` with
-the supply wires left out; `runs/eco_routed.png` is the late change's layout.
+the supply and signal wires left out: the macros by instance name, the cells
+coloured by unit, and the pins by edge. `runs/eco_routed.png` is the late
+change's layout, and `runs/trial_routed.png` the trial top level with two
+copies of the block (below).
 
 **Status: release 1.0, signed off.** Both databases are signed off: the block
 (`signoff/peafowl_smbd.toml`) on the layout that `make final` builds from
@@ -99,10 +102,14 @@ left, each with its reason:
 - The ECO stage's branches for new registers, output ports, tie cells and
   removed registers have not been exercised, because the credit-rule change
   needs none of them.
-- The timing models hold the block's derates, leave out the `-to`
-  exceptions between the two clocks, and rest on typical-only SRAM views; the
-  three SPEF files hold the same parasitics, because the kit has one set of
-  extraction rules. The abstract has not been placed in a top level.
+- The timing models rest on typical-only SRAM views, and the three SPEF
+  files hold the same parasitics, because the kit has one set of extraction
+  rules. Against flat timing in the trial top level, one path is beyond the
+  bar and `core_rst_n` is timed only by the models (Trial top level, below).
+- A top built with OpenROAD's placer reads the block as its bounding box; it
+  must cut the abstract's SIZE to the L's west part in its own copy and
+  remove its rows under the rest of the L (doc/integration.rst, Layout and
+  abstract). No GDS of a top was merged and no DRC deck or LVS was run on one.
 - The sixteen SRAMs have no memory test: no BIST, no test access, and
   scan does not reach them. On the NIC they can be exercised only through
   the block's function (doc/integration.rst, Memory test), which gives no
@@ -114,6 +121,30 @@ left, each with its reason:
   `push_path` and `cpl_unit` take `xport_push_tready` and `host_cpl_ready`
   straight into their output register enables.
 
+## Trial top level
+
+![trial top level](runs/trial_routed.png)
+
+`make trial` places and routes `peafowl_nic_trial`, two copies of the late
+change's views one above the other with a register on every notch port in
+each notch, and `make correlation` times it at SS, TT and FF with each copy
+as its timing model and flat (runs/trial.rst, runs/correlation.rst). The
+trial routes with no overflow and no router marker, every one of the 2,338
+block pins is reached, the top's M9 lies over every supply pin, and the
+stand-ins are clocked within 9 ps of each copy's pin arrival plus the block's
+mean port-register latency. The trial found three faults in release 1.0's
+views, fixed in release 1.1: the abstract closed M9 over the supply pins, the
+models' clock-to-output arcs hold no derate although the integration notes
+said the top must not derate them (every output path read 10 to 35 ps
+optimistic), and the left-out clock bounds let `scan_in[0]` be timed into an
+`hclk` scan input. The views now carry `peafowl_smbd_top.sdc` for the top.
+Of 2,152 setup and 2,152 hold boundary paths at each corner, one is beyond
+the bar (FF hold of `u_port1/smb_req_data[76]`, 5.1 ps optimistic against
+5 ps), and `core_rst_n`'s setup is timed by the models but found by no path
+in flat timing; both are listed with their causes in runs/correlation.rst.
+The top's own worst setup is -19.9 ps at SS, on a west input whose budget
+counts from a stand-in's clock pin without clock reconvergence credit.
+
 ## Using it
 
 | command | what it does |
@@ -124,6 +155,8 @@ left, each with its reason:
 | `make views` | the hand-off views of the signed-off layout (`make eco-views` for the late change's) |
 | `make eco` | the late change on the signed-off database: patched sources, synthesis, cones, layout, share of changed instances |
 | `make checks` | the project's own checks beside sign-off |
+| `make trial` | the trial top level with two copies of the late change's views, placed and routed |
+| `make correlation` | the trial timed with the copies as timing models and flat, path by path against the bar |
 | `make model` | the Murphi models of the credit protocol (outside CI; needs the rumur package) |
 
 Sign-off is the machine's `signoff` command, configured in `signoff/`; it is
@@ -146,3 +179,4 @@ redoes only when the content of its inputs changes.
 | `doc/verification.rst` | the testbench's runs, checks and results |
 | `doc/checks.rst` | the project's own checks beside sign-off |
 | `runs/README.rst` | the run table and a record of each run that decided something |
+| `runs/trial.rst`, `runs/correlation.rst` | the trial top level and the timing models against flat timing |
