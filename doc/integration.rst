@@ -285,6 +285,17 @@ boundary path depends on the left-out exceptions. The file names the top's
 clocks ``core_clk`` and ``hclk``; a top whose clocks have other names edits
 those two names.
 
+The block bounds ``core_rst_n`` to its reset synchronizer by 1.0 ns with
+clock latency ignored. The model holds the synchronizer's recovery check as
+a setup arc on ``core_rst_n`` with the block's clock latency already
+subtracted, and no bound at the top can take that latency out again, so a
+top that repeats the block's bound on the model reads 164 to 267 ps more
+slack than there is (runs/correlation.rst). The top must bound its own part
+of the path, from its reset source to the copy's ``core_rst_n`` pin, to
+847 ps at SS (1,000 ps less the block's 165.7 ps path and -12.9 ps recovery,
+from flat timing of the trial), and not rely on the model's slack for that
+pin. The views do not yet carry this bound.
+
 OpenSTA reads each model back (``read_liberty``) and times paths through it.
 Each model has 591 setup, 590 hold and 974 clock-to-output arc sets. OpenSTA's
 ``report_lib_cell`` stops with a segmentation fault at the clock tree path
@@ -408,7 +419,15 @@ the mean latency above.
 
 ``make correlation`` times the routed trial at SS, TT and FF with each copy
 as its model and flat, from its netlist and parasitics, and compares every
-boundary path against the bar above (runs/correlation.rst).
+boundary path against the bar above (runs/correlation.rst). Of 2,154 setup
+and 2,152 hold paths at each corner, seven are beyond it: the setup of
+``core_rst_n`` on both copies at each corner, for the reason given above,
+and the FF hold of ``u_port1/smb_req_data[76]``, 5.1 ps optimistic, where the
+top's hold buffer drives a net that runs on inside the block and the model
+sees its whole load at the pin. Output paths agree within 2.5 ps. Inputs
+read up to 19.5 ps pessimistic, because some of the models' hold and setup
+tables of ``core_clk`` inputs stand up to 20 ps above what the block alone
+gives at the same slews; the cause in the model writer was not found.
 
 Not checked
 ~~~~~~~~~~~

@@ -104,8 +104,12 @@ left, each with its reason:
   needs none of them.
 - The timing models rest on typical-only SRAM views, and the three SPEF
   files hold the same parasitics, because the kit has one set of extraction
-  rules. Against flat timing in the trial top level, one path is beyond the
-  bar and `core_rst_n` is timed only by the models (Trial top level, below).
+  rules. Against flat timing in the trial top level, seven paths are beyond
+  the bar (Trial top level, below): the models cannot carry the block's
+  `core_rst_n` bound, which ignores clock latency, and the views do not yet
+  carry the top's replacement bound; and some `core_clk` input tables of the
+  models read up to 20 ps pessimistic for a reason in the model writer that
+  was not found.
 - A top built with OpenROAD's placer reads the block as its bounding box; it
   must cut the abstract's SIZE to the L's west part in its own copy and
   remove its rows under the rest of the L (doc/integration.rst, Layout and
@@ -138,10 +142,13 @@ models' clock-to-output arcs hold no derate although the integration notes
 said the top must not derate them (every output path read 10 to 35 ps
 optimistic), and the left-out clock bounds let `scan_in[0]` be timed into an
 `hclk` scan input. The views now carry `peafowl_smbd_top.sdc` for the top.
-Of 2,152 setup and 2,152 hold boundary paths at each corner, one is beyond
-the bar (FF hold of `u_port1/smb_req_data[76]`, 5.1 ps optimistic against
-5 ps), and `core_rst_n`'s setup is timed by the models but found by no path
-in flat timing; both are listed with their causes in runs/correlation.rst.
+Of 2,154 setup and 2,152 hold boundary paths at each corner, seven are
+beyond the bar and listed with their causes in runs/correlation.rst: the
+setup of `core_rst_n` on both copies at each corner, where the model's
+recovery arc holds the block's clock latency that the block's reset bound
+ignores (164 to 267 ps optimistic; the integration notes give the top's own
+bound instead), and the FF hold of `u_port1/smb_req_data[76]`, 5.1 ps
+optimistic against 5 ps. Output paths agree within 2.5 ps.
 The top's own worst setup is -19.9 ps at SS, on a west input whose budget
 counts from a stand-in's clock pin without clock reconvergence credit.
 
