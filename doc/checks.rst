@@ -70,6 +70,32 @@ input:
        are added, removed, resized or moved
      - ``make eco-share-case``
 
+The trial top level has three checks of its own, run by ``make trial`` and
+``make correlation`` on the routed trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - reads
+     - passes when
+     - bad input
+   * - ``trial/check_pins.py``
+     - routed trial DEF, block abstract
+     - every signal pin of both copies has a routed wire of its net on it
+     - ``make trial-check-case`` (one net's wire cut from the routed DEF)
+   * - ``trial/check_supply.tcl``
+     - routed trial database
+     - every M9 supply pin shape of both copies lies under a top M9 strap of
+       its own net
+     - one VSS strap removed, run by hand once (not a make target)
+   * - ``scripts/correlate.py``
+     - model and flat tables of boundary paths at each corner
+     - every key is in both tables and no path is beyond the bar of the
+       integration notes
+     - ``make correlation-case`` (an excerpt from a model with one arc made
+       50 ps faster, in CI)
+
 ``make signoff`` runs the six checks and the floorplan check on the final
 layout after its sign-off, and the six again on the late change's layout
 (against its patched RTL) after that one's.
