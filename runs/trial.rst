@@ -9,9 +9,12 @@ holds one register on every notch port: 134 launch registers that drive the
 block's inputs and 423 capture registers that take its outputs, clocked by the
 top's ``core_clk``. The west- and south-edge ports of both copies go to
 top-level pins (``p0_*``, ``p1_*``), constrained by ``trial/trial.sdc`` with
-the block's own budgets. The figures below are from ``make trial`` on the
-views of release 1.1 (abstract with M9 open, ``peafowl_smbd_top.sdc``), about
-two minutes on 8 threads.
+the block's own budgets. The figures below are from ``make trial`` at commit
+5730ef5, on the views of release 1.1 (abstract with M9 open,
+``peafowl_smbd_top.sdc``), about two minutes on 8 threads. The first routing,
+on release 1.0's views, differed in the top's timing only (worst SS setup
+-34.7 ps, 2,962 hold buffers), because the models' clock-to-output arcs were
+then read without derates.
 
 Floorplan
 ---------
