@@ -88,7 +88,8 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/stream.py
 
 # The whole sign-off of the block and then of its late change, one run at a time (48 to 87 minutes
 # each here, with most of the memory), each followed by the project's own checks on the same
-# database. Every step runs, and the target fails at the end if any of them failed.
+# database. Every step runs, and the target fails at the end if any of them failed. A release is
+# checked with SIGNOFF_FLAGS=--release.
 FINAL_CHECKS = CHECKS=build/checks/final EQUIV_NETLIST=$(FINAL)/$(DESIGN).v SCAN_NETLIST=$(FINAL)/$(DESIGN).v \
   GATES_DEF=$(FINAL)/$(DESIGN).def SLVT_NETLISTS="$(SYNTH)/$(DESIGN).v $(FINAL)/$(DESIGN).def" SKEW_DEF=$(FINAL)/$(DESIGN).def
 ECO_CHECKS = CHECKS=build/checks/eco CHECK_RTL_ROOT=$(ECO_SRC) EQUIV_NETLIST=$(ECO_FINAL)/$(DESIGN).v \
@@ -97,10 +98,10 @@ ECO_CHECKS = CHECKS=build/checks/eco CHECK_RTL_ROOT=$(ECO_SRC) EQUIV_NETLIST=$(E
 
 signoff: final views
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory checks check $(FINAL_CHECKS) || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory eco eco-views || failed="$$failed eco"; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out $(SIGNOFF_OUT)_eco || failed="$$failed eco-sign-off"; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_eco || failed="$$failed eco-sign-off"; \
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 
