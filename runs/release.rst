@@ -116,3 +116,119 @@ The block read setup +26.7 ps (func, SS), hold +13.3 ps (FF), IR drop 1.37%
 and 76.8 mW; the late change setup +31.2 ps, hold +14.4 ps, IR drop 1.37%,
 with 1,044 instances added, 93 removed, 17 resized and 9 moved. Every figure
 equals the README's.
+
+
+Release 1.1
+===========
+
+Release 1.1 changes two views and adds one, after the trial top level found
+faults in them (runs/trial.rst, runs/correlation.rst): the abstract leaves M9
+open, and ``peafowl_smbd_top.sdc`` gives a top the derates of the models'
+clock-to-output arcs and cuts ``scan_in[0]``'s path into an ``hclk`` scan
+input. The layouts, RTL and constraints are those of release 1.0; a fresh
+build wrote the same final DEF as run 16.
+
+One command from an empty build folder
+--------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran once as one command on a fresh
+clone of commit 1e01931, with an empty ``build/`` and the lock beside it. It
+rebuilt every stage from synthesis, wrote both sets of views, and ran both
+configurations' release runs and the project's own checks after each.
+
+Block
+~~~~~
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 62 s
+   PASS  structure    7 of 7 items passed, 77 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 109 s
+   PASS  bench        16 of 16 items passed, 209 s
+   PASS  crossings    5 of 5 items passed, 236 s
+   PASS  coverage     3 of 3 items passed, 253 s
+   PASS  grid         7 of 7 items passed, 655 s
+   PASS  lvs          7 of 7 items passed, 768 s
+   PASS  equiv        6 of 6 items passed, 842 s
+   PASS  rtl          6 of 6 items passed, 990 s
+   PASS  placement    4 of 4 items passed, 990 s
+   PASS  parasitics   3 of 3 items passed, 1219 s
+   PASS  electrical   13 of 13 items passed, 1219 s
+   PASS  slack        42 of 42 items passed, 1225 s
+   PASS  corners      11 of 11 items passed, 1225 s
+   PASS  macros       15 of 15 items passed, 1318 s
+   PASS  power        4 of 4 items passed, 1373 s
+   PASS  gatesim      24 of 24 items passed, 1504 s
+   PASS  ir           2 of 2 items passed, 1693 s
+   PASS  routing      5 of 5 items passed, 2552 s
+   PASS  drc          3 of 3 items passed, 3286 s
+   PASS  mutants      2 of 2 items passed, 3394 s
+   PASS  exceptions   3 of 3 items passed, 3470 s
+   PASS  clocks       16 of 16 items passed, 3471 s
+   PASS  constrained  19 of 19 items passed, 3471 s
+   PASS  sdc          23 of 23 items passed, 3473 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS peafowl_smbd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Late change
+~~~~~~~~~~~
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 108 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 146 s
+   PASS  design       14 of 14 items passed, 219 s
+   PASS  frozen       4 of 4 items passed, 530 s
+   PASS  coverage     3 of 3 items passed, 554 s
+   PASS  bench        16 of 16 items passed, 669 s
+   PASS  grid         7 of 7 items passed, 720 s
+   PASS  placement    4 of 4 items passed, 758 s
+   PASS  crossings    5 of 5 items passed, 789 s
+   PASS  lvs          7 of 7 items passed, 880 s
+   PASS  electrical   13 of 13 items passed, 1008 s
+   PASS  parasitics   3 of 3 items passed, 1018 s
+   PASS  corners      11 of 11 items passed, 1026 s
+   PASS  slack        42 of 42 items passed, 1026 s
+   PASS  equiv        6 of 6 items passed, 1051 s
+   PASS  rtl          6 of 6 items passed, 1177 s
+   PASS  macros       15 of 15 items passed, 1648 s
+   PASS  power        4 of 4 items passed, 1874 s
+   PASS  routing      5 of 5 items passed, 2024 s
+   PASS  gatesim      24 of 24 items passed, 2031 s
+   PASS  ir           2 of 2 items passed, 2408 s
+   PASS  exceptions   3 of 3 items passed, 3279 s
+   PASS  constrained  19 of 19 items passed, 3281 s
+   PASS  clocks       16 of 16 items passed, 3281 s
+   PASS  sdc          23 of 23 items passed, 3283 s
+   PASS  drc          3 of 3 items passed, 3375 s
+   PASS  mutants      2 of 2 items passed, 3400 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS peafowl_smbd_eco: 31 passed; not applicable: antenna, levels, faults
+
+The own checks printed ``0 failed`` on the final layout, the late change's
+share of changed instances was ``1.59% against 2%``, and the own checks on
+its layout printed ``0 failed``. The command ended with ``make signoff: every step passed``
+after 135 minutes.
+
+Beside it, the block's release run in this checkout
+(``signoff run signoff/peafowl_smbd.toml -j 8 --release`` at commit a8432f7,
+whose RTL, constraints, flow scripts and sign-off configuration are those of
+1e01931) also gave ``SIGNOFF PASS peafowl_smbd: 30 passed``.
+
+The fresh build's final DEFs of the block and of the late change, and every
+view but the GDS, are byte for byte those of this checkout. The two GDS
+files of each set have the same size and differ in 2,312 bytes (block) and
+1,800 bytes (late change), which were not examined further.

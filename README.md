@@ -17,24 +17,29 @@ coloured by unit, and the pins by edge. `runs/eco_routed.png` is the late
 change's layout, and `runs/trial_routed.png` the trial top level with two
 copies of the block (below).
 
-**Status: release 1.0, signed off.** Both databases are signed off: the block
+**Status: release 1.1, signed off.** Both databases are signed off: the block
 (`signoff/peafowl_smbd.toml`) on the layout that `make final` builds from
 commit 7e62ced (run 16), and the late change of the credit rule
 (`signoff/peafowl_smbd_eco.toml`) on the layout that `make eco` makes from
 it with the patches of `eco/`. Each closing run (`signoff run ... -j 8
 --record`) gave SIGNOFF PASS, and the project's own checks passed on each
-layout (`runs/closure.rst`, `runs/eco.rst`). The release runs
-(`signoff run ... -j 8 --release`) gave SIGNOFF PASS for both, with every
-figure within 2% of `runs/signoff.csv` (`runs/release.rst`). Release 1.0 is
-the commit that carries this README: `make` builds from it the layouts that
-the release runs judged, because the flow's inputs have not changed since
-commit 7e62ced, nor the late change's since commit ac971b4.
-`make signoff` also ran as one command on a fresh clone of release 1.0 with
-an empty `build/`: 61 minutes, both sign-offs SIGNOFF PASS, the own checks
-0 failed on both layouts, and every figure equal to the table below
-(`runs/release.rst`). CI passed on a fresh clone of commit f8b8af4 with an
-empty HOME (16 steps passed, 0 failed, about 40 minutes beside a sign-off
-run).
+layout (`runs/closure.rst`, `runs/eco.rst`).
+
+Release 1.1 changes only the hand-off views, after the trial top level
+(below) found three faults in release 1.0's: the abstract's M9 obstruction,
+the models' underated clock-to-output arcs, and an untreated scan path into
+an `hclk` register. The release check was `make signoff
+SIGNOFF_FLAGS=--release`, run once as one command on a fresh clone of commit
+1e01931 with an empty `build/`: it rebuilt every stage (the same final DEF
+as run 16), wrote both sets of views, and both configurations' release runs
+gave SIGNOFF PASS (block 30 passed, late change 31 passed), with
+every figure within 2% of `runs/signoff.csv` and the own checks 0 failed on
+both layouts (`runs/release.rst`). Release 1.1 is the commit that carries
+this README; since commit 1e01931 only documents have changed. CI passed on
+a fresh clone of commit ff6a5af with an empty HOME (17 steps passed,
+0 failed, 21 minutes beside a sign-off run). Release 1.0 (commit b99d84a)
+was checked the same way with `make signoff`: 61 minutes, both sign-offs
+SIGNOFF PASS, every figure equal to the table below.
 The RTL was frozen at commit ad486e4; its one change since, a clock gate in
 front of each SRAM macro's clock pin (commit ef265fa), was made for the IR
 drop.
@@ -158,7 +163,7 @@ counts from a stand-in's clock pin without clock reconvergence credit.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the flow's gates, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, the floorplan, X, SLVT and scan-shift checks, every own check on its bad input, and the late change's patches with its bench |
 | `make` | every stage to GDS, the floorplan check, the hand-off views, the late change and its views |
-| `make signoff` | the whole sign-off of the block and then of the late change, each followed by the project's own checks on its layout |
+| `make signoff` | the whole sign-off of the block and then of the late change, each followed by the project's own checks on its layout (`SIGNOFF_FLAGS=--release` for a release) |
 | `make views` | the hand-off views of the signed-off layout (`make eco-views` for the late change's) |
 | `make eco` | the late change on the signed-off database: patched sources, synthesis, cones, layout, share of changed instances |
 | `make checks` | the project's own checks beside sign-off |
