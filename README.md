@@ -27,7 +27,7 @@ layout (`runs/closure.rst`, `runs/eco.rst`).
 
 Release 1.1 changes only the hand-off views, after the trial top level
 (below) found three faults in release 1.0's: the abstract's M9 obstruction,
-the models' underated clock-to-output arcs, and an untreated scan path into
+the models' clock-to-output arcs read without derates, and an untreated scan path into
 an `hclk` register. The release check was `make signoff
 SIGNOFF_FLAGS=--release`, run once as one command on a fresh clone of commit
 1e01931 with an empty `build/`: it rebuilt every stage (the same final DEF
