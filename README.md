@@ -119,6 +119,11 @@ left, each with its reason:
   must cut the abstract's SIZE to the L's west part in its own copy and
   remove its rows under the rest of the L (doc/integration.rst, Layout and
   abstract). No GDS of a top was merged and no DRC deck or LVS was run on one.
+- Release 1.2 (spare-cell array and a metal-only change) is not done. A
+  first trial of the array script (`flow/spare_array.tcl`, not sourced by the
+  flow) placed 98 groups and 1,370 cells but left coverage holes of up to
+  43 um to any group and 99 um to a group with flops (runs/spare_array_trial.rst).
+  The base, the late change and the views are still those of release 1.1.
 - The sixteen SRAMs have no memory test: no BIST, no test access, and
   scan does not reach them. On the NIC they can be exercised only through
   the block's function (doc/integration.rst, Memory test), which gives no
