@@ -646,7 +646,8 @@ register ends with ERROR.
      - RO
      - fabric
      - 0
-     - [0] core ports open, [1] command busy
+     - [0] core ports open, [1] command busy, [2] OPEN refused (metal-only
+       change, see below)
    * - 0x008
      - CREDIT_TARGET
      - RW
@@ -732,6 +733,47 @@ STATUS[1] reads 0 again by the next transfer. The captured entry layout is:
      - tail parked request id
    * - ``[83]``
      - a SEND fragment with more to follow has left
+
+Refused OPEN (metal-only change)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the frozen RTL an OPEN that finds parked sends or a release in flight ends
+OKAY like any other command and leaves no trace. A driver that opens too early
+keeps a closed connection, and its next requests are rejected. The metal-only
+change reports the refusal in STATUS[2], which belongs to the fabric domain
+and is read with no wait state.
+
+An OPEN is refused when the entry that the credit unit writes back for it
+still has bit 65 or 66 set, which is the case exactly when the entry was left
+unchanged. STATUS[2] changes in the cycle in which a CONN_CMD transfer ends,
+so a STATUS read as the next transfer sees the outcome.
+
+.. list-table:: STATUS[2]
+   :header-rows: 1
+
+   * - event
+     - STATUS[2] afterwards
+   * - CONN_CMD write of OPEN that ends OKAY and is refused
+     - 1
+   * - CONN_CMD write of OPEN that ends OKAY and opens the connection
+     - 0
+   * - any other CONN_CMD write that ends OKAY (CLOSE, READ, an ignored value)
+     - 0
+   * - CONN_CMD write that ends ERROR (core in reset or sweeping, or abandoned)
+     - unchanged
+   * - reads of CONN_CMD, and transfers to any other register
+     - unchanged
+   * - ``hresetn``
+     - 0, like the other fabric registers
+   * - ``core_rst_n``
+     - unchanged
+
+Software that opens a connection writes OPEN and then reads STATUS. With
+STATUS[2] at 1 it reads the entry, waits for bits 65 and 66 to be 0 and
+writes OPEN again. The bit is only about the last command, so two agents
+sharing the register file must not interleave their commands. The reference
+model (``smbd_model_pkg``) predicts STATUS[2] from the entry that it keeps
+for each connection.
 
 Resets
 ------
