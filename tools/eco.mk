@@ -9,7 +9,7 @@ ECO_SHARE := $(ECO_BUILD)/share
 # make start a stage of the frozen flow
 ECO_START ?= $(FINAL)
 ECO_START_NETLIST ?= $(SYNTH)/$(DESIGN).v
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_PATCHES ?= eco/credit_rule_bench.patch eco/credit_rule_rtl.patch
 ECO_TREE ?= .
 ECO_SOURCES := $(ECO_TREE)/design.json $(shell cd $(ECO_TREE) && find rtl macros tb model -type f 2> /dev/null | sort | sed 's|^|$(ECO_TREE)/|')
 ECO_MAX_SHARE ?= 2.0
