@@ -6,8 +6,10 @@ worked concrete cases through it by hand. The first review (R) took the plan
 against the requirements before any design work. The second (S) took the
 plan again before the RTL. The third (F) took the specification as changed by
 the first two, with the units' contracts, floorplan and sizing, once the RTL
-existed. Each row is a failing case that held for the plan it was found in,
-and the fix that followed. Test names are runs of the top-level testbench
+existed. Two later tables hold the findings on the plan of release 1.2 (A)
+and the review of its metal-only change (M), taken before that change's RTL
+by a reviewer who had no part in it. Each row is a failing case that held for
+the plan it was found in, and the fix that followed. Test names are runs of the top-level testbench
 (``+test=NAME``), described in doc/verification.rst.
 
 First review
@@ -272,3 +274,135 @@ Third review
      - low
      - one rule: ready while the core ports are open
      - ``core_reset``
+
+Spare-cell array and metal-only change
+--------------------------------------
+
+The plan of release 1.2 was read for faults before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The ECO stage cannot make a metal-only change as built: it adds a
+       cell where no spare lies within 25 um, makes tie cells and inverters,
+       takes the first free flop of any domain and reconnects its clock, and
+       runs repair.
+     - high
+     - a metal-only mode: the cone remapped onto the spare kinds, the nearest
+       free spare of the same clock domain with its clock pin left on its
+       leaf, ties and inverters from the groups, no repair and no new
+       instance, and a stop with a report where the cone cannot be mapped
+     - the metal-only mode's stop case under ``tests/cases/``; the
+       metal-only sign-off (``base_layers``, ``clock_tree``)
+   * - A2
+     - Re-applying the late change to a base with an array takes the array's
+       gates round the credit banks, because the stage takes any cell named
+       ``spare_*``.
+     - medium
+     - the cluster beside the credit check is named ``spare_cc_*`` and the
+       late change maps onto it alone
+     - the floorplan check's coverage of free groups on the late change's
+       final layout
+   * - A3
+     - At the pitch that 1.5% to 2% of the cells allow, a gate taken from the
+       nearest group costs more delay than the credit check's setup margin.
+     - medium
+     - the pitch derivation in doc/floorplan.rst (Spare cells) states the
+       detour delay against each unit's slack and which paths need a spare
+       flop to re-time
+     - ``scripts/spare_detour.py``, ``scripts/unit_slack.tcl``
+   * - A4
+     - An array inserted where the present spares are (in the clock-tree
+       stage) is missed by the check on the placed DEF, and one inserted
+       before the scan swap is swapped onto the chains.
+     - medium
+     - the array is inserted after the scan swap and before global
+       placement, FIXED, with plain flops off the chains
+     - the floorplan check's spare rules on the placed DEF and its bad input
+       with a group removed
+
+The review of the metal-only change took the interface manual with the
+change (Refused OPEN), the requirements and the register file's RTL as it
+stood. Its findings are folded into the interface manual's Registers and
+Contention sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The change is called metal-only, but release 1.1 has no ``hclk`` spare
+       flop within reach of the register file.
+     - medium
+     - the change lands on the late change's layout of the base with the
+       spare array, whose ``hclk`` flops stand around the register file
+     - the floorplan check (``spare hclk reach``); the metal-only sign-off
+   * - M2
+     - A part without the change reads STATUS[2] as 0 and has the same ID, so
+       a driver concludes that every OPEN was taken.
+     - medium
+     - the manual gives the portable check, bit 64 of a READ after the OPEN
+     - ``refused_open`` (entry read after each refusal)
+   * - M3
+     - ``hresetn`` during a CONN_CMD of OPEN: the table sent an abandoned
+       transfer to "unchanged" and ``hresetn`` to 0.
+     - medium
+     - an abandoned transfer gives 0, which says nothing of the OPEN
+     - ``refused_open`` (fabric reset after a refusal, first access after it)
+   * - M4
+     - A core reset just after the core has answered: the transfer can end
+       OKAY with a torn value, where Contention promised ERROR.
+     - medium
+     - Contention says ERROR or OKAY, with the value, the captured entry and
+       STATUS[2] not defined, and every connection closed after the reset
+     - ``core_reset``; not driven cycle by cycle after the answer
+   * - M5
+     - The model keeps no parked or in-flight state, so an OPEN that meets
+       the last release or cancel cannot be predicted.
+     - medium
+     - either outcome is correct there, and the bench takes it from the entry
+       read afterwards
+     - ``messages`` (OPEN during the cancel chain)
+   * - M6
+     - Under the late change a send can stay parked at one credit, so waiting
+       for bits 65 and 66 before a re-OPEN may never end.
+     - medium
+     - the procedure is CLOSE, READ until bits 65 and 66 are 0, then OPEN
+     - ``refused_open`` (CLOSE, poll and re-OPEN after the fabric reset)
+   * - M7
+     - "Its next requests are rejected" is wrong: they complete with status 3.
+     - low
+     - wording
+     - none needed
+   * - M8
+     - "Exactly when the entry was left unchanged" fails both ways: two equal
+       OPENs leave the entry identical and are taken.
+     - low
+     - refused exactly when the OPEN finds parked sends or a release in
+       flight
+     - ``refused_open`` (an OPEN taken after a refusal reads 0)
+   * - M9
+     - The read value of CONN_CMD was not given, and a read must not update
+       STATUS[2].
+     - low
+     - reads return 0; the update is qualified by a write
+     - ``refused_open`` (read of CONN_CMD keeps the bit)
+   * - M10
+     - Two agents, and a CONN_CMD ending ERROR after a refusal.
+     - low
+     - STATUS[2] describes the last CONN_CMD write that ended OKAY since
+       ``hresetn``; agents hold the register file from CONN_SELECT to the
+       STATUS read
+     - ``refused_open`` (ERROR keeps the bit)

@@ -671,7 +671,7 @@ register ends with ERROR.
      - WO
      - core
      -
-     - 1 OPEN, 2 CLOSE, 3 READ; other values are ignored
+     - 1 OPEN, 2 CLOSE, 3 READ; other values are ignored, and reads return 0
    * - 0x01C to 0x028
      - CONN_ENTRY0 to 3
      - RO
@@ -737,16 +737,19 @@ STATUS[1] reads 0 again by the next transfer. The captured entry layout is:
 Refused OPEN (metal-only change)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the frozen RTL an OPEN that finds parked sends or a release in flight ends
-OKAY like any other command and leaves no trace. A driver that opens too early
-keeps a closed connection, and its next requests are rejected. The metal-only
-change reports the refusal in STATUS[2], which belongs to the fabric domain
-and is read with no wait state.
+In the frozen RTL an OPEN that finds parked sends or a release in flight
+ends OKAY like any other command and leaves no trace. A driver that opens too
+early keeps a closed connection, and its next READs and SENDs on it complete
+with status 3. The metal-only change, applied to the late change's layout,
+reports the refusal in STATUS[2], which belongs to the fabric domain and is
+read with no wait state.
 
-An OPEN is refused when the entry that the credit unit writes back for it
-still has bit 65 or 66 set, which is the case exactly when the entry was left
-unchanged. STATUS[2] changes in the cycle in which a CONN_CMD transfer ends,
-so a STATUS read as the next transfer sees the outcome.
+An OPEN is refused exactly when it finds parked sends or a release in flight
+on its connection, and it then changes nothing. The register file learns this
+from bits 65 and 66 of the entry that the credit unit returns for the OPEN.
+STATUS[2] changes in the cycle in which a CONN_CMD transfer ends, so a
+STATUS read as the next transfer sees the outcome. It describes the last
+CONN_CMD write that ended OKAY since ``hresetn``.
 
 .. list-table:: STATUS[2]
    :header-rows: 1
@@ -755,12 +758,14 @@ so a STATUS read as the next transfer sees the outcome.
      - STATUS[2] afterwards
    * - CONN_CMD write of OPEN that ends OKAY and is refused
      - 1
-   * - CONN_CMD write of OPEN that ends OKAY and opens the connection
+   * - CONN_CMD write of OPEN that ends OKAY and takes effect
      - 0
    * - any other CONN_CMD write that ends OKAY (CLOSE, READ, an ignored value)
      - 0
-   * - CONN_CMD write that ends ERROR (core in reset or sweeping, or abandoned)
+   * - CONN_CMD write that ends ERROR (core in reset or sweeping)
      - unchanged
+   * - CONN_CMD transfer abandoned by ``hresetn``
+     - 0, which says nothing of the OPEN; the core may still finish it
    * - reads of CONN_CMD, and transfers to any other register
      - unchanged
    * - ``hresetn``
@@ -768,12 +773,24 @@ so a STATUS read as the next transfer sees the outcome.
    * - ``core_rst_n``
      - unchanged
 
-Software that opens a connection writes OPEN and then reads STATUS. With
-STATUS[2] at 1 it reads the entry, waits for bits 65 and 66 to be 0 and
-writes OPEN again. The bit is only about the last command, so two agents
-sharing the register file must not interleave their commands. The reference
-model (``smbd_model_pkg``) predicts STATUS[2] from the entry that it keeps
-for each connection.
+Reads of CONN_CMD return 0. Where an OPEN meets the last release or cancel of
+its connection, the crossing's latency decides whether it is refused, and
+either outcome is correct. In every case, an OPEN of a closed connection that
+is read back at once has STATUS[2] equal to the inverse of entry bit 64. The
+reference model (``smbd_model_pkg``) keeps no copy of bits 65 and 66. It
+predicts STATUS[2] from the sends that it still expects on the connection and
+their credit, or from the entry last read back, and where the outcome is free
+the testbench takes it from the entry that it reads afterwards.
+
+Software opens a connection by writing OPEN and reading STATUS. With
+STATUS[2] at 1 it writes CLOSE, which completes parked sends with status 3,
+reads the entry until bits 65 and 66 are 0, and writes OPEN again. Nothing
+parks on a closed connection, so that OPEN takes effect. Under the late
+change a send can stay parked on an open connection at one credit for as long
+as the client posts nothing, so waiting without the CLOSE may not end. Agents
+that share the register file must hold it from the CONN_SELECT write to the
+STATUS read. A part without the change reads STATUS[2] as 0 and has the same
+ID, so portable software checks bit 64 of a READ after the OPEN instead.
 
 Resets
 ------
@@ -830,4 +847,7 @@ Contention
      - queue 1 and queue 0 alternate when both are ready
    * - AHB
      - core-register transfer while a core reset starts
-     - ERROR; the command may or may not have taken effect
+     - ERROR, or OKAY where the reset starts after the core has answered; the
+       command may or may not have taken effect, and the value read, a captured
+       entry and STATUS[2] are not defined. Every connection is closed after
+       the reset
