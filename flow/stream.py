@@ -61,7 +61,10 @@ def main():
     black_boxes = sorted(name for name in masters if name not in library_cells and not name.startswith("VIA"))
     print(f"stream: {len(replaced)} cells from the kit's GDS; kept from LEF: {' '.join(black_boxes)}")
     print(f"stream: top {top.name}, {top.child_instances()} instances, dbu {layout.dbu} um")
-    layout.write(args.output)
+    # the library and structure dates would otherwise make every build's stream differ
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.output, save)
     return 0
 
 
