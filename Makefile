@@ -29,7 +29,7 @@ ROUTE := $(BUILD)/route
 FINAL := $(BUILD)/final
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
-.PHONY: all synth floorplan place cts route final signoff check check-cases clean views eco-views eco-picture FORCE
+.PHONY: all synth floorplan place cts route final signoff check check-final check-cases check-spare-case clean views eco-views eco-picture FORCE
 all: final check views eco eco-views eco-picture
 
 synth: $(SYNTH)/$(DESIGN).v
@@ -99,23 +99,44 @@ ECO_CHECKS = CHECKS=build/checks/eco CHECK_RTL_ROOT=$(ECO_SRC) EQUIV_NETLIST=$(E
 signoff: final views
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
-	$(MAKE) --no-print-directory checks check $(FINAL_CHECKS) || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory checks check check-final $(FINAL_CHECKS) || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory eco eco-views || failed="$$failed eco"; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_eco || failed="$$failed eco-sign-off"; \
-	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || failed="$$failed eco-checks"; \
+	$(MAKE) --no-print-directory checks check-eco-final $(ECO_CHECKS) || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 
-# floorplan and scan targets on the placed block
+# floorplan, scan and spare-array targets on the placed block; the report is written first so that
+# the check's own exit status ends the recipe
 check: $(PLACE)/$(DESIGN).def
-	$(PYTHON) scripts/check_floorplan.py $< --netlist $(SYNTH)/$(DESIGN).v | tee $(PLACE)/check_floorplan.txt
+	@$(PYTHON) scripts/check_floorplan.py $< --netlist $(SYNTH)/$(DESIGN).v > $(PLACE)/check_floorplan.txt; \
+	  status=$$?; cat $(PLACE)/check_floorplan.txt; exit $$status
 
-# the check must fail on a floorplan that breaks every rule, with exactly the listed misses
+# the spare array and the chains on the routed block
+check-final: $(FINAL)/$(DESIGN).def
+	@$(PYTHON) scripts/check_floorplan.py $< --stage final > $(FINAL)/check_floorplan.txt; \
+	  status=$$?; cat $(FINAL)/check_floorplan.txt; exit $$status
+
+# the check must exit 1 on a bad input with exactly the misses listed beside it
+define floorplan_case
+	@$(PYTHON) scripts/check_floorplan.py $(2) > $(1); status=$$?; \
+	  test $$status -eq 1 || { echo "check_floorplan: exit $$status on $(1), expected 1"; exit 1; }
+	@grep -o '^FAIL  [a-z -]*' $(1) | sed 's/ *$$//' | diff - $(3)
+endef
+
+# a floorplan that breaks every rule, held as placed and as final with two of its spares used
+FINAL_BAD := tests/cases/floorplan_bad.def --stage final --used tests/cases/floorplan_bad_used.txt
 check-cases:
 	@mkdir -p $(BUILD)
-	@$(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad.def > $(BUILD)/floorplan_bad.txt; \
-	  status=$$?; test $$status -eq 1 || { echo "check_floorplan: exit $$status on the bad case, expected 1"; exit 1; }
-	@grep -o '^FAIL  [a-z -]*' $(BUILD)/floorplan_bad.txt | sed 's/ *$$//' | diff - tests/cases/floorplan_bad.fails
+	$(call floorplan_case,$(BUILD)/floorplan_bad.txt,tests/cases/floorplan_bad.def,tests/cases/floorplan_bad.fails)
+	$(call floorplan_case,$(BUILD)/floorplan_bad_final.txt,$(FINAL_BAD),tests/cases/floorplan_bad_final.fails)
 	@echo "check_floorplan: the bad case fails as listed"
+
+# the placed block with one spare group taken out
+check-spare-case: $(PLACE)/$(DESIGN).def
+	@mkdir -p $(BUILD)/spare_case
+	sed -f tests/cases/spare_group_removed.sed $< > $(BUILD)/spare_case/$(DESIGN).def
+	$(call floorplan_case,$(BUILD)/spare_case/check_floorplan.txt,$(BUILD)/spare_case/$(DESIGN).def,tests/cases/spare_group_removed.fails)
+	@echo "check_floorplan: the placed block without the group fails as listed"
 
 clean:
 	rm -rf $(BUILD)
@@ -134,6 +155,14 @@ eco-views:
 
 # the late change on the signed-off database
 -include tools/eco.mk
+
+# the spare array on the late change's routed block: spares named in ECO_SPARES_USED may be joined,
+# and the reach counts the groups that are still free
+ECO_SPARES_USED ?=
+.PHONY: check-eco-final
+check-eco-final: $(ECO_FINAL)/$(DESIGN).def
+	@$(PYTHON) scripts/check_floorplan.py $< --stage final $(if $(ECO_SPARES_USED),--used $(ECO_SPARES_USED)) \
+	  > $(ECO_FINAL)/check_floorplan.txt; status=$$?; cat $(ECO_FINAL)/check_floorplan.txt; exit $$status
 
 eco-picture: $(ECO_FINAL)/$(DESIGN).png
 $(ECO_FINAL)/$(DESIGN).png: $(ECO_FINAL)/$(DESIGN).def scripts/picture.py

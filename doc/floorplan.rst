@@ -324,6 +324,187 @@ builds.
    * - lockup latches
      - 1, in chain 0
 
+Spare cells
+-----------
+
+The block carries two sets of spare cells. The cluster beside the credit
+check (``spare_cc_*``, 46 cells, added in the clock-tree stage) serves the
+late change, whose ECO stage maps onto it alone. The array serves changes made
+in the metal layers alone, after the base layers are fixed, anywhere in the
+core. It is inserted by ``flow/spare_array.tcl`` after the scan swap and
+before global placement, so its flip-flops stay off the chains, the placed
+DEF holds it, and the placer works round it. Every cell is FIXED and named
+``spare_gNNN_KIND_K``. Gate inputs and flip-flop data pins are tied through
+the group's own TIELO (at most 32 loads), outputs are left open, and
+flip-flop clock pins are on their domain's clock net before the tree is
+built, so each spare flop is a sink of its nearest leaf.
+
+Size and pitch
+~~~~~~~~~~~~~~
+
+The count comes first: 1.5% to 2% of the placed standard cells, or 1,100 to
+1,450 cells against the 72,713 of release 1.1. The rows outside the macros
+and their halos cover about 36,000 um2, so groups of 10 to 16 cells give
+about one group for every 360 um2 of rows. The groups stand on an offset
+lattice of pitch ``P`` in x, with lattice rows ``P/2`` apart and every other
+one shifted by ``P/2``. Any point then lies within ``P/2`` (Manhattan) of a
+lattice point, and within ``P`` of one on the even lattice rows, which hold
+the full groups. A point is moved by up to ``P/4`` in x and half a lattice
+row in y to a free span, and is dropped where it falls on a macro, a halo or
+the notch. Where that leaves a row site too far from a group, a group is
+added at the nearest free span. The check therefore holds every row site
+within ``0.75 P`` of a group (``SPARE_REACH``) and within ``1.25 P`` of a full
+group (``SPARE_FLOP_REACH``), and every register of the register file within
+``1.25 P`` of a group with ``hclk`` flops. Rows narrower than 1.08 um between a
+macro's halo and the core edge (328 of them, east of the descriptor banks)
+hold no group and get a placement blockage, because nothing placed there
+could be reached.
+
+.. list-table:: Array of the base (run *spare array*)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - pitch ``P``
+     - 31.32 um (580 sites); lattice rows 15.66 um apart
+   * - groups
+     - 108: 81 on the lattice (73 points dropped) and 27 added at holes;
+       45 full, 12 of them with ``hclk`` flops as well
+   * - cells
+     - 1,329 (1.83% of the 72,690 standard cells of the routed base), 114 of
+       them flip-flops (90 on ``core_clk``, 24 on ``hclk``)
+   * - area
+     - 140.8 um2 of LEF footprint, 0.25% of the L's core; placed utilization
+       56.9%
+   * - reach, any group
+     - 22.17 um at worst, against 23.49 um
+   * - reach, a group with ``core_clk`` flops
+     - 37.77 um at worst, against 39.15 um
+   * - reach of the register file to ``hclk`` flops
+     - 24.33 um at worst, against 39.15 um
+
+A gate taken from the nearest group adds the wire to the group and back, and
+the gate itself. ``scripts/spare_detour.py`` times that detour at SS on a
+register-to-register path with a NAND2x1 spare behind a BUFx2, on the flow's
+signal wire estimate:
+
+.. list-table:: Delay added by one spare gate at SS
+   :header-rows: 1
+
+   * - distance to the group
+     - added delay
+   * - 1 um
+     - 25.7 ps (the gate itself)
+   * - 10 um
+     - 42.6 ps
+   * - 16 um
+     - 57.7 ps
+   * - 23.49 um (``SPARE_REACH``)
+     - 76.8 ps
+   * - 39.15 um (``SPARE_FLOP_REACH``)
+     - 116.1 ps
+
+Against it stands each unit's worst setup slack at SS on the routed base
+(``scripts/unit_slack.tcl``, the views' SS parasitics, 5% derate):
+
+.. list-table:: Worst setup slack of each unit's endpoints, func, SS
+   :header-rows: 1
+
+   * - unit
+     - slack
+     - worst path
+   * - ``u_credit_unit``
+     - 36.9 ps
+     - stage C3 into the result registers (the credit check's loop)
+   * - ``u_push_path``
+     - 43.0 ps
+     - ``stor_tvalid`` into the staging beat registers
+   * - ``u_desc_unit``
+     - 61.4 ps
+     - segment offset adder
+   * - ``u_req_ingress``
+     - 66.5 ps
+     - ``smb_req_valid`` into the beat buffer
+   * - ``u_cpl_unit``
+     - 79.0 ps
+     - send completion into the pending state
+   * - ``u_req_table``
+     - 109.8 ps
+     - free map into the offer head
+   * - ``u_wr_sched``
+     - 113.6 ps
+     - queue count into the pending work requests
+   * - ``u_read_slots``
+     - 125.0 ps
+     - queue count into the slot offsets
+   * - ``u_ahb_regs``
+     - 261.2 ps
+     - ``ahb_haddr`` into ``ahb_hrdata`` (``hclk``, 2 ns)
+   * - ``u_core_reset``
+     - 892.3 ps
+     - reset input
+
+A gate at the full reach costs 76.8 ps, more than the worst slack of the
+credit unit, the push path, the descriptor unit and request ingress. A
+metal-only change can add one gate within one cycle on any path of the
+register file, the request table, the work-request scheduler, the read slots
+and the completion unit, and on paths of the other units whose own slack
+exceeds the detour to the group it uses (for example 36.9 ps in the credit
+check allows a gate within about 5 um). Anything else, and any change of two
+gates or more in series on the slowest units, takes a spare flip-flop to
+re-time the new logic, which moves it a cycle later and must be allowed by
+the unit's protocol. A flip-flop at the full flop reach adds 116.1 ps on its
+way in, so it is taken from the nearest full group.
+
+Mix
+~~~
+
+The mix follows what a change needs, with the late change's cone as the
+first evidence. Its 434 cells fall into these kinds:
+
+.. list-table:: Kinds of the late change's cone (``make eco``, edit list)
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - onto the spare kinds
+   * - INV
+     - 55
+     - INV
+   * - AND2, OR2, NAND2, NOR2
+     - 67
+     - NAND2 or NOR2, with an INV for AND2 and OR2
+   * - AND3 to AND5, OR3
+     - 30
+     - trees of NAND2 and NOR2
+   * - AO21, AOI21, OA21, OAI21, AO22, AOI22, OA22, OAI22
+     - 88
+     - AOI21, OAI21 or AO22, with an INV where the polarity differs
+   * - AO32, AO33, AO221, AO222, AO331, AO332, OA211, OA222, OA33, OA331, OA332
+     - 152
+     - AO22 and AOI21/OAI21 with NAND2 and NOR2 for the wider terms
+   * - XOR2, XNOR2
+     - 16
+     - XOR2, with an INV for XNOR2
+   * - MAJ, FA
+     - 26
+     - XOR2 for the sum, AOI21/OAI21 or AO22 for the carry
+
+It added no register. Inverters, two-input NAND and NOR and the
+and-or/or-and kinds carry almost all of it, so every group holds two INVx2,
+two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1 and an AO22x1 (a two-input
+multiplexer, which the library lacks) and a TIELO. Full groups, on alternate
+lattice rows, add a BUFx2, an XOR2x1, a TIEHI and two plain DFFHQNx1 on
+``core_clk``, and groups within the register file's region (x 85 to 165 um,
+y 5 to 100 um) add two DFFHQNx1 on ``hclk``. A full group has 16 cells and a
+light one 10.
+
+The spare flip-flops are plain flops kept off the chains, so a change that
+uses one adds a register with no scan access. Its cone's faults are then
+covered only through the chains' other flops, where they reach one, and the
+register itself is not tested. The metal-only change reports which spares it
+took.
+
 Checks
 ------
 
@@ -342,7 +523,21 @@ and ``flow/config.mk`` and fails on any of the following:
 * the chains are not exactly 16 from ``scan_in[k]`` to ``scan_out[k]`` holding
   every scan flop, differ in length by more than 1% of the longest, or one
   ends on a synchronizer's first stage
+* a spare group lacks a number or a kind of its mix, a spare is not FIXED,
+  a spare input is off its group's tie net, a spare output is connected, a
+  spare flop is on a chain or clocked from another domain's tree
+* a row site lies beyond ``SPARE_REACH`` of every group or beyond
+  ``SPARE_FLOP_REACH`` of every full group, or a register of the register file
+  beyond ``SPARE_FLOP_REACH`` of every group with ``hclk`` flops
 
-``make check`` runs it on the placed block, and ``make check-cases`` runs it
-on ``tests/cases/floorplan_bad.def``, a small layout that breaks each rule,
-and requires exactly the misses listed in ``tests/cases/floorplan_bad.fails``.
+``make check`` runs it on the placed block. ``make check-final`` runs the
+spare and scan rules on the routed block, where the clock rule traces each
+spare flop's clock net back to its port, and ``make check-eco-final`` on the
+late change's routed block, where only groups none of whose cells is used
+count towards the reach. ``make check-cases`` runs it on
+``tests/cases/floorplan_bad.def``, a small layout that breaks each rule, as
+placed and as routed, and requires exactly the misses listed in
+``tests/cases/floorplan_bad.fails`` and ``floorplan_bad_final.fails``.
+``make check-spare-case`` takes one full group out of the placed block
+(``tests/cases/spare_group_removed.sed``) and requires the misses in
+``spare_group_removed.fails``.

@@ -29,6 +29,15 @@ export CREDIT_CHANNEL = 12.0
 export DESC_CHANNEL = 10.0
 export TABLE_CHANNEL = 6.0
 
+# spare-cell array (doc/floorplan.rst, Spare cells): offset lattice, every row site within
+# SPARE_REACH of a group and within SPARE_FLOP_REACH of one with flops; hclk flops around the
+# register file
+export SPARE_PITCH = 31.32
+export SPARE_REACH = 23.49
+export SPARE_FLOP_REACH = 39.15
+export SPARE_HCLK_REGION = 85 5 165 100
+export SPARE_MIN_ROW = 1.08
+
 # pins
 export PIN_LENGTH = 0.5
 export PIN_LAYERS_VERTICAL_EDGE = M4 M6
@@ -78,7 +87,10 @@ export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 # routing: capacity cut on each layer, from the congestion map of the placed block
 # M6 held 51 of the 76 tracks of overflow that global routing left at 0.2; with the staging
 # channel at 30 um the last edges over, one track each, were on M2, M3 (twice) and M7
-export ROUTE_LAYER_ADJUSTMENTS = M2 0.4 M3 0.15 M4 0.3 M5 0.2 M6 0.1 M7 0.1
+# With the spare array, the last global route left one edge one track over in the staging
+# channel, on M5, M3, M2 or M4 by run; placement now spreads for routability, and M4, the
+# fullest layer, gives up less
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.4 M3 0.15 M4 0.25 M5 0.2 M6 0.1 M7 0.1
 export ROUTE_CONGESTION_ITERATIONS = 100
 export ROUTE_SETUP_MARGIN = 20
 export ROUTED_CLOCK_SLEW = 50

@@ -252,11 +252,12 @@ foreach name $order {
   }
 }
 
-# free spares by function: a spare is free while its output drives nothing
+# free spares of the cluster beside the credit check, by function: a spare is free while its output
+# drives nothing; the array's spare_g* cells are left for metal-only changes
 set spares [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match spare_* $name] || [string match spare_tie_* $name]} continue
+  if {![string match spare_cc_* $name] || [string match spare_cc_tie_* $name]} continue
   set free 1
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

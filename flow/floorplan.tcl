@@ -24,6 +24,9 @@ source $::env(FLOW_DIR)/pdn.tcl
 
 # scan flops, whose supply pins are joined again because they replace cells
 source $::env(FLOW_DIR)/scan_swap.tcl
+
+# spare-cell array, after the swap so that its flops stay off the chains
+source $::env(FLOW_DIR)/spare_array.tcl
 global_connect
 
 report_design_area

@@ -7,9 +7,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # first global placement, which the chains are stitched from
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 source $::env(FLOW_DIR)/scan_stitch.tcl
-global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # repair: slew, capacitance and fan-out (scan_en gets its buffer tree here), then setup
 estimate_parasitics -placement

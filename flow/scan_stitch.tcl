@@ -81,6 +81,10 @@ set latch_master [$db findMaster $::env(LOCKUP_LATCH)]
 set report {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign [lindex $chains $chain] fabric_part core_part
+  # nor feeds the lockup latch, whose data input is not a scan input that scan_en cuts off
+  if {[llength $fabric_part] > 1 && [llength $core_part] && [first_stage [lindex $fabric_part end 2]]} {
+    set fabric_part [concat [lrange $fabric_part 0 end-2] [list [lindex $fabric_part end] [lindex $fabric_part end-1]]]
+  }
   set order [lmap flop [concat $fabric_part $core_part] {lindex $flop 2}]
   if {[first_stage [lindex $order end]]} {
     set last [lindex $order end]

@@ -55,7 +55,7 @@ foreach {kind master_name number} $kinds {
     error "spares: no master $master_name"
   }
   for {set index 0} {$index < $number} {incr index} {
-    set inst [odb::dbInst_create $block $master "spare_${kind}_$index"]
+    set inst [odb::dbInst_create $block $master "spare_cc_${kind}_$index"]
     set x [expr {$centre_x + ($slot % $side - $side / 2) * $pitch}]
     set y [expr {$centre_y + ($slot / $side - $side / 2) * 4 * $row_height}]
     $inst setLocation $x $y
@@ -69,10 +69,10 @@ foreach {kind master_name number} $kinds {
         continue
       }
       if {$tie_loads == $ties_per_cell} {
-        set tie [odb::dbInst_create $block $tie_master "spare_tie_$ties"]
+        set tie [odb::dbInst_create $block $tie_master "spare_cc_tie_$ties"]
         $tie setLocation $x $y
         $tie setPlacementStatus PLACED
-        set tie_net [odb::dbNet_create $block "spare_tie_${ties}_low"]
+        set tie_net [odb::dbNet_create $block "spare_cc_tie_${ties}_low"]
         [$tie findITerm L] connect $tie_net
         incr ties
         set tie_loads 0
@@ -86,7 +86,7 @@ foreach {kind master_name number} $kinds {
 # gates and ties stay as they are; a dont_touch flop would stop the clock tree builder
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match spare_* $name] && ![string match spare_flop_* $name]} {
+  if {[string match spare_cc_* $name] && ![string match spare_cc_flop_* $name]} {
     set_dont_touch [get_cells $name]
   }
 }

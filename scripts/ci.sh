@@ -45,6 +45,7 @@ step scan-shift make scan-sim
 
 # each own check fails on its bad input
 step check-cases make check-cases
+step spare-case make check-spare-case
 step checks-cases make checks-cases
 step pin-order-case make pin-order-case
 step eco-share-case make eco-share-case
