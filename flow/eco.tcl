@@ -16,6 +16,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(STAGE_DIR)
 
+# late: new cells where no spare of the credit check's cluster is near; metal: the array's and the
+# cluster's spares only, and no placed cell, fill or tap changes
+set metal [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "metal"}]
+
 proc base_function {master_name} {
   regsub {(x[0-9]+(p[0-9]+)?f?|xp[0-9]+)_ASAP7_75t_(R|L|SL)$} $master_name {} base
   return $base
@@ -26,8 +30,57 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc um {value} {
+  format %.2f [expr {$value / double($::dbu)}]
+}
+
+# tie nets and the spare gates on them are dont_touch in the spare array
+proc reconnect {iterm net} {
+  set old [$iterm getNet]
+  set held {}
+  foreach item [list $old $net [$iterm getInst]] {
+    if {$item ne "NULL" && $item ne "" && [$item isDoNotTouch]} {
+      $item setDoNotTouch 0
+      lappend held $item
+    }
+  }
+  if {$old ne "NULL"} {
+    $iterm disconnect
+  }
+  if {$net ne ""} {
+    $iterm connect $net
+  }
+  foreach item $held {
+    $item setDoNotTouch 1
+  }
+}
+
+# the clock port at the root of a clock net, through the tree's buffers and gates
+proc clock_root {net} {
+  for {set step 0} {$step < 100 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+          set next [$input getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 # the frozen cells as they stand, to count and lock against
-remove_fillers
+if {!$metal} {
+  remove_fillers
+}
 set frozen [dict create]
 foreach inst [$block getInsts] {
   dict set frozen [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -49,8 +102,8 @@ while {[gets $edits line] >= 0} {
   set words [split $line " "]
   switch -- [lindex $words 0] {
     cell {
-      lassign $words - name master function
-      dict set cells $name [list $master $function]
+      lassign $words - name master function origin cone
+      dict set cells $name [list $master $function $origin $cone]
       lappend order $name
     }
     input - output {
@@ -63,8 +116,8 @@ while {[gets $edits line] >= 0} {
       lappend ports [lrange $words 1 end]
     }
     register {
-      lassign $words - name master sibling
-      lappend registers [list $name $master $sibling]
+      lassign $words - name master sibling domain
+      lappend registers [list $name $master $sibling $domain]
     }
     remove {
       lappend removed [lindex $words 1]
@@ -91,6 +144,47 @@ proc new_net {name} {
     dict set new_nets $name [odb::dbNet_create $block $name]
   }
   return [dict get $new_nets $name]
+}
+
+# metal: 0 from the TIELO net of the nearest spare group, 1 from the nearest TIEHI spare, which
+# then serves every later load as well
+set spare_lows {}
+set tiehi_nets [dict create]
+proc spare_tie {value near} {
+  global spares spare_lows tiehi_nets mapped reach
+  lassign [expr {$near eq "" ? {0 0} : [centre $near]}] x y
+  set best ""
+  set best_distance ""
+  set candidates $spare_lows
+  if {$value} {
+    set candidates [dict keys $tiehi_nets]
+    if {[dict exists $spares TIEHI]} {
+      lappend candidates {*}[dict get $spares TIEHI]
+    }
+  }
+  foreach tie $candidates {
+    lassign [centre $tie] tie_x tie_y
+    set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $tie
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || ($value && $best_distance > $reach)} {
+    puts "eco: stop: no spare TIE[expr {$value ? "HI" : "LO"}] within [um $reach] um of [$near getName]"
+    exit 1
+  }
+  if {!$value} {
+    return [[$best findITerm L] getNet]
+  }
+  if {![dict exists $tiehi_nets $best]} {
+    take_spare $best
+    set net [new_net "eco_tiehi_[$best getName]"]
+    [$best findITerm H] connect $net
+    dict set tiehi_nets $best $net
+    dict set mapped [$best getName] 1
+  }
+  return [dict get $tiehi_nets $best]
 }
 
 proc frozen_net {kind argument pin} {
@@ -127,11 +221,14 @@ proc frozen_net {kind argument pin} {
   return [$iterm getNet]
 }
 
-proc edit_net {words} {
-  global block db new_nets inverter_of added
+proc edit_net {words {near ""}} {
+  global block db new_nets inverter_of added metal
   set kind [lindex $words 0]
   if {$kind eq "new"} {
     return [new_net [lindex $words 1]]
+  }
+  if {$kind eq "tie" && $metal} {
+    return [spare_tie [lindex $words 1] $near]
   }
   if {$kind eq "tie"} {
     set value [lindex $words 1]
@@ -161,6 +258,9 @@ proc edit_net {words} {
     if {![string match invert_* $kind]} {
       return $net
     }
+    if {$metal} {
+      error "eco: an inverted reference in a metal-only edit list: $words"
+    }
     set source [$net getName]
     if {![dict exists $inverter_of $source]} {
       set name "eco_inverse_[dict size $inverter_of]"
@@ -189,7 +289,7 @@ set neighbours [dict create]
 set loads_of [dict create]
 foreach sink $sinks {
   lassign $sink inst_name pin kind name
-  if {$kind eq "new"} {
+  if {$kind eq "new" && [$block findInst $inst_name] ne "NULL"} {
     dict lappend loads_of $name [centre [$block findInst $inst_name]]
   }
 }
@@ -252,12 +352,16 @@ foreach name $order {
   }
 }
 
-# free spares of the cluster beside the credit check, by function: a spare is free while its output
-# drives nothing; the array's spare_g* cells are left for metal-only changes
+# free spares by function: a spare is free while its output drives nothing; the late change takes
+# only the cluster beside the credit check, so that the array stays whole for metal-only changes
 set spares [dict create]
+set spare_pattern [expr {$metal ? "spare_*" : "spare_cc_*"}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match spare_cc_* $name] || [string match spare_cc_tie_* $name]} continue
+  if {$metal && [string match spare_* $name] && [base_function [[$inst getMaster] getName]] eq "TIELO"} {
+    lappend spare_lows $inst
+  }
+  if {![string match $spare_pattern $name] || [string match spare_cc_tie_* $name]} continue
   set free 1
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -271,10 +375,144 @@ foreach inst [$block getInsts] {
 # the spares stand in a block of about 14 by 7 um beside the credit check
 set spare_radius [expr {25 * $dbu}]
 
-# each new cell onto the nearest free spare of its function within reach, else a new cell in place
 set instance_of [dict create]
 set mapped [dict create]
-foreach name $order {
+proc take_spare {spare} {
+  global spares
+  set function [base_function [[$spare getMaster] getName]]
+  dict set spares $function [lsearch -all -inline -not -exact [dict get $spares $function] $spare]
+  $spare setDoNotTouch 0
+}
+
+proc nearest_spare {function x y {domain ""}} {
+  global spares
+  set best ""
+  set best_distance ""
+  if {![dict exists $spares $function]} {
+    return {}
+  }
+  foreach spare [dict get $spares $function] {
+    if {$domain ne "" && [clock_root [[$spare findITerm CLK] getNet]] ne $domain} continue
+    lassign [centre $spare] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $spare
+      set best_distance $distance
+    }
+  }
+  return [expr {$best eq "" ? {} : [list $best $best_distance]}]
+}
+
+proc nearest_text {found} {
+  if {![llength $found]} {
+    return "none free"
+  }
+  return "nearest free [[lindex $found 0] getName] at [um [lindex $found 1]] um"
+}
+
+proc group_of {name} {
+  regexp {^(spare_g[0-9]+|spare_cc)_} $name - group
+  return $group
+}
+
+# metal: each cell onto the nearest free spare of its kind within ECO_SPARE_REACH of its wanted
+# place, new registers onto the nearest free spare flop of their clock domain, whose clock pin keeps
+# its leaf of the built tree; a cell with none stops the change
+set stops {}
+set taken {}
+set released {}
+if {$metal} {
+  set reach [expr {round($::env(ECO_SPARE_REACH) * $dbu)}]
+  foreach name $order {
+    lassign [dict get $cells $name] master_name function origin cone
+    lassign [dict get $place $name] x y
+    set found [nearest_spare $function $x $y]
+    if {![llength $found] || [lindex $found 1] > $reach} {
+      lappend stops "eco: stop: cone $cone: no free $function within [um $reach] um of $name, for $origin\
+        ([nearest_text $found])"
+      continue
+    }
+    lassign $found spare distance
+    take_spare $spare
+    foreach iterm [$spare getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend released [[$iterm getNet] getName]
+        reconnect $iterm ""
+      }
+    }
+    dict set instance_of $name $spare
+    dict set mapped [$spare getName] 1
+    lappend taken [list $name $function $origin $cone [$spare getName] [um $distance]]
+  }
+
+  foreach register $registers {
+    lassign $register name master_name sibling
+    set sibling_inst [$block findInst $sibling]
+    if {$sibling_inst eq "NULL"} {
+      error "eco: register $sibling is not in the database"
+    }
+    set domain [clock_root [[$sibling_inst findITerm CLK] getNet]]
+    if {$domain eq ""} {
+      error "eco: the clock of $sibling leads to no clock port"
+    }
+
+    # wanted place: the spares of the cells on its data input and output, else its sibling
+    set points {}
+    set outputs {}
+    set inputs {}
+    foreach connection $connections {
+      if {[lindex $connection 0] eq "output" && [lindex $connection 1] eq $name} {
+        lappend outputs [lindex $connection 4]
+      }
+    }
+    foreach sink $sinks {
+      if {[lindex $sink 0] eq $name} {
+        lappend inputs [lindex $sink 3]
+      }
+    }
+    foreach connection $connections {
+      lassign $connection direction cell pin kind reference
+      if {[dict exists $instance_of $cell] && (($direction eq "input" && $reference in $outputs) ||
+          ($direction eq "output" && $reference in $inputs))} {
+        lappend points [centre [dict get $instance_of $cell]]
+      }
+    }
+    foreach sink $sinks {
+      lassign $sink inst_name pin kind reference
+      if {$inst_name eq $name && [string match *driver $kind] && [$block findInst $reference] ne "NULL"} {
+        lappend points [centre [$block findInst $reference]]
+      }
+    }
+    if {![llength $points]} {
+      lappend points [centre $sibling_inst]
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+    set found [nearest_spare DFFHQN $x $y $domain]
+    if {![llength $found] || [lindex $found 1] > $reach} {
+      lappend stops "eco: stop: cone $name: no free DFFHQN on $domain within [um $reach] um\
+        ([nearest_text $found])"
+      continue
+    }
+    lassign $found spare distance
+    take_spare $spare
+    dict set instance_of $name $spare
+    dict set mapped [$spare getName] 1
+    set leaf [[[$spare findITerm CLK] getNet] getName]
+    lappend taken [list $name DFFHQN "register on $domain, clock leaf $leaf" $name [$spare getName] [um $distance]]
+  }
+
+  if {[llength $stops]} {
+    foreach line $stops {
+      puts $line
+    }
+    puts "eco: stop: [llength $stops] cells of the change have no spare within reach; nothing is written"
+    exit 1
+  }
+}
+
+# late: each new cell onto the nearest free spare of its function within reach, else a new cell in place
+foreach name [expr {$metal ? {} : $order}] {
   lassign [dict get $cells $name] master_name function
   lassign [dict get $place $name] x y
   set best ""
@@ -313,7 +551,7 @@ foreach name $order {
 }
 
 # new registers, on a spare flop where one is free, clocked from a leaf of the same clock
-foreach register $registers {
+foreach register [expr {$metal ? {} : $registers}] {
   lassign $register name master_name sibling
   set sibling_inst [$block findInst $sibling]
   if {$sibling_inst eq "NULL"} {
@@ -345,6 +583,9 @@ foreach register $registers {
 
 # connections of the new and mapped cells
 set touched [dict create]
+foreach name $released {
+  dict set touched $name 1
+}
 foreach connection $connections {
   lassign $connection direction name pin
   set inst [dict get $instance_of $name]
@@ -352,8 +593,12 @@ foreach connection $connections {
   if {$iterm eq "NULL"} {
     error "eco: [[$inst getMaster] getName] has no pin $pin"
   }
-  set net [edit_net [lrange $connection 3 end]]
-  $iterm connect $net
+  set net [edit_net [lrange $connection 3 end] $inst]
+  if {$metal} {
+    reconnect $iterm $net
+  } else {
+    $iterm connect $net
+  }
   dict set touched [$net getName] 1
 }
 
@@ -367,7 +612,16 @@ foreach sink $sinks {
   }
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
-  set net [edit_net [lrange $sink 2 end]]
+  set net [edit_net [lrange $sink 2 end] $inst]
+  if {$metal} {
+    if {$old ne "NULL"} {
+      lappend left [$old getName]
+      dict set touched [$old getName] 1
+    }
+    reconnect $iterm $net
+    dict set touched [$net getName] 1
+    continue
+  }
   if {$old ne "NULL"} {
     $iterm disconnect
     lappend left [$old getName]
@@ -378,7 +632,7 @@ foreach sink $sinks {
 }
 foreach port $ports {
   set bterm [$block findBTerm [lindex $port 0]]
-  set net [edit_net [lrange $port 1 end]]
+  set net [edit_net [lrange $port 1 end] ""]
   set old [$bterm getNet]
   set target $bterm
   foreach iterm [$old getITerms] {
@@ -393,7 +647,7 @@ foreach port $ports {
   dict set touched [$old getName] 1
   dict set touched [$net getName] 1
 }
-foreach name $removed {
+foreach name [expr {$metal ? {} : $removed}] {
   set inst [$block findInst $name]
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -401,6 +655,25 @@ foreach name $removed {
     }
   }
   odb::dbInst_destroy $inst
+}
+
+# metal: dead cells stay in place, and a net that is left with no load loses its driver's pin
+set opened {}
+if {$metal} {
+  foreach name [lsort -unique $left] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]]} continue
+    foreach iterm [$net getITerms] {
+      lappend opened [[$iterm getInst] getName]
+      reconnect $iterm ""
+    }
+    dict unset touched $name
+    odb::dbNet_destroy $net
+  }
+  set left {}
+  puts "eco: [dict size $mapped] spares taken, no cell added or removed; [llength $dead] cells listed dead\
+    and left in place, [llength $opened] cells with their output taken off an unloaded net"
 }
 
 # sweep: a frozen cell whose outputs feed nothing any more goes, and so on back along its inputs;
@@ -444,14 +717,15 @@ while {[llength $left]} {
   dict unset touched [$net getName]
   odb::dbNet_destroy $net
 }
-set unswept [lmap name $dead {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]
-puts "eco: [dict size $mapped] cells on spares, [dict size $added] cells added, [llength $swept] cells swept\
-  ([llength $dead] listed dead, [llength $unswept] of them still driving)"
-foreach name [lrange $unswept 0 9] {
-  puts "eco: listed dead but still driving: $name"
+if {!$metal} {
+  set unswept [lmap name $dead {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]
+  puts "eco: [dict size $mapped] cells on spares, [dict size $added] cells added, [llength $swept] cells swept\
+    ([llength $dead] listed dead, [llength $unswept] of them still driving)"
+  foreach name [lrange $unswept 0 9] {
+    puts "eco: listed dead but still driving: $name"
+  }
+  global_connect
 }
-
-global_connect
 
 # only the cells that are new or were resized move: the others are locked while the rows are
 # legalised; then every net on a cell that changed, and every net whose pins changed, loses its wires
@@ -499,14 +773,28 @@ proc place_and_unroute {before label} {
   puts "eco: $label: $changed cells new, mapped, moved or resized; wires of $unrouted nets taken off"
 }
 
-place_and_unroute $frozen edits
+# metal: only the touched nets lose their wires
+set rerouted {}
+if {$metal} {
+  foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    lappend rerouted $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+} else {
+  place_and_unroute $frozen edits
+}
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair on the global routes, as the route stage does, when the new logic misses either check
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+if {!$metal && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0)} {
   set touched [dict create]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -554,15 +842,115 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   report_worst_slack -min -digits 1
 }
 
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+if {!$metal} {
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+}
+
+# An ECO's detailed route can stop with DRT-1231 on a pin without an access point, on a net that
+# was not touched: that net loses its wires too, and the router runs again.
+for {set round 0} {$metal && $round < 4} {incr round} {
+  if {![catch {detailed_route -output_drc $reports/route_drc.rpt -verbose 1} message]} break
+  if {![string match *1231* $message] || $round == 3} {
+    error $message
+  }
+  set nets [dict create]
+  foreach word [regexp -all -inline {[^ \t\n,()'"]+} $message] {
+    foreach name [list $word [regsub {[/:][^/:]*$} $word ""]] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          dict set nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+    }
+  }
+  if {![dict size $nets]} {
+    error $message
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
+  }
+  puts "eco: DRT-1231, wires of [dict size $nets] more nets taken off, routing again"
+}
 
 # fillers and the final database
-filler_placement $::env(FILL_CELLS)
-global_connect
+if {!$metal} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
 check_placement -verbose
 write_db $reports/$::env(DESIGN).odb
 write_def $reports/$::env(DESIGN).def
 write_verilog -remove_cells $::env(FILL_CELLS) $reports/$::env(DESIGN).v
+
+# metal: what the run record quotes
+if {$metal} {
+  set groups [dict create]
+  foreach item $taken {
+    lassign $item name function origin cone spare distance
+    puts "eco: $spare ($function) at $distance um takes $name, for $origin in cone $cone"
+    dict set groups [group_of $spare] 1
+  }
+  set rerouted [lsort -unique $rerouted]
+  set created [llength [lmap name $rerouted {expr {[dict exists $new_nets $name] ? $name : [continue]}}]]
+  puts "eco: [llength $rerouted] nets rerouted, $created of them new"
+
+  foreach group [lsort [dict keys $groups]] {
+    set free [dict create]
+    set total 0
+    foreach inst [$block getInsts] {
+      if {![string match ${group}_* [$inst getName]] || [string match *tie* [$inst getName]]} continue
+      set kind [base_function [[$inst getMaster] getName]]
+      incr total
+      if {![llength [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? 1 : [continue]}}]]} {
+        dict incr free $kind
+      }
+    }
+    set left_free [tcl::mathop::+ 0 {*}[dict values $free]]
+    puts "eco: group $group: $left_free of $total spares free ([join [lmap {kind count} $free {format "%s %d" $kind $count}] {, }])"
+  }
+
+  set markers 0
+  set on_rerouted 0
+  set report [open $reports/route_drc.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    } elseif {[regexp {net:(\S+)} $line - name] && [lsearch -sorted -exact $rerouted $name] >= 0} {
+      incr on_rerouted
+    }
+  }
+  close $report
+  puts "eco: $markers router markers, $on_rerouted of them on rerouted nets"
+
+  set counts [dict create added 0 removed 0 resized 0 moved 0]
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $frozen $name]} {
+      dict incr counts added
+      continue
+    }
+    lassign [dict get $frozen $name] master location
+    if {[[$inst getMaster] getName] ne $master} {
+      dict incr counts resized
+    }
+    if {[$inst getLocation] ne $location} {
+      dict incr counts moved
+    }
+  }
+  dict for {name value} $frozen {
+    if {![dict exists $present $name]} {
+      dict incr counts removed
+    }
+  }
+  puts "eco: against the start, fill and taps included: [join [lmap {label count} $counts {format "%s %d" $label $count}] {, }]"
+}
 
 # routed timing at both corners, on extracted parasitics
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(EXTRACT_ARGS)
