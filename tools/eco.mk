@@ -110,9 +110,12 @@ METAL_PATCHES ?= eco/credit_rule_bench.patch eco/credit_rule_rtl.patch eco/refus
 METAL_SETTINGS = ECO_MODE=metal ECO_BUILD=$(METAL_BUILD) ECO_START=$(METAL_START) \
   ECO_START_NETLIST=$(METAL_START_NETLIST) ECO_PATCHES="$(METAL_PATCHES)" ECO_SPARE_REACH=$(ECO_SPARE_REACH)
 
-.PHONY: metal metal-synth metal-layout metal-share metal-views metal-picture metal-stop-case metal-reach-case
+.PHONY: metal metal-src metal-synth metal-layout metal-share metal-views metal-picture metal-stop-case metal-reach-case
 
 metal: metal-layout metal-share
+
+metal-src:
+	$(MAKE) --no-print-directory eco-src $(METAL_SETTINGS)
 
 metal-synth:
 	$(MAKE) --no-print-directory eco-synth $(METAL_SETTINGS)
