@@ -30,7 +30,7 @@ FINAL := $(BUILD)/final
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
 .PHONY: all synth floorplan place cts route final signoff check check-final check-cases check-spare-case clean views eco-views eco-picture FORCE
-all: final check views eco eco-views eco-picture
+all: final check views eco eco-views eco-picture metal metal-views metal-picture
 
 synth: $(SYNTH)/$(DESIGN).v
 floorplan: $(FLOORPLAN)/$(DESIGN).def
@@ -86,15 +86,20 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/stream.py
 	$(KLAYOUT_PYTHON) flow/stream.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) \
 	  --gds $(GDS_FILES) -o $@ > $(FINAL)/stream.log 2>&1 || { tail -20 $(FINAL)/stream.log; exit 1; }
 
-# The whole sign-off of the block and then of its late change, one run at a time (48 to 87 minutes
-# each here, with most of the memory), each followed by the project's own checks on the same
-# database. Every step runs, and the target fails at the end if any of them failed. A release is
+# The whole sign-off of the block, then of its late change, then of the metal-only change, one run
+# at a time, each followed by the project's own checks on the same database. Every step runs, and the target fails at the end if any of them failed. A release is
 # checked with SIGNOFF_FLAGS=--release.
 FINAL_CHECKS = CHECKS=build/checks/final EQUIV_NETLIST=$(FINAL)/$(DESIGN).v SCAN_NETLIST=$(FINAL)/$(DESIGN).v \
   GATES_DEF=$(FINAL)/$(DESIGN).def SLVT_NETLISTS="$(SYNTH)/$(DESIGN).v $(FINAL)/$(DESIGN).def" SKEW_DEF=$(FINAL)/$(DESIGN).def
 ECO_CHECKS = CHECKS=build/checks/eco CHECK_RTL_ROOT=$(ECO_SRC) EQUIV_NETLIST=$(ECO_FINAL)/$(DESIGN).v \
   EQUIV_STAGES=$(ECO_SYNTH)/stages SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v GATES_DEF=$(ECO_FINAL)/$(DESIGN).def \
   GATES_LOG=$(ECO_FINAL)/eco.log SLVT_NETLISTS="$(ECO_SYNTH)/$(DESIGN).v $(ECO_FINAL)/$(DESIGN).def" SKEW_DEF=$(ECO_FINAL)/$(DESIGN).def
+METAL_CHECKS = CHECKS=build/checks/metal CHECK_RTL_ROOT=build/$(DESIGN)_metal/src \
+  EQUIV_NETLIST=build/$(DESIGN)_metal/final/$(DESIGN).v EQUIV_STAGES=build/$(DESIGN)_metal/synth/stages \
+  SCAN_NETLIST=build/$(DESIGN)_metal/final/$(DESIGN).v GATES_DEF=build/$(DESIGN)_metal/final/$(DESIGN).def \
+  GATES_LOG=build/$(DESIGN)_metal/final/eco.log \
+  SLVT_NETLISTS="build/$(DESIGN)_metal/synth/$(DESIGN).v build/$(DESIGN)_metal/final/$(DESIGN).def" \
+  SKEW_DEF=build/$(DESIGN)_metal/final/$(DESIGN).def
 
 signoff: final views
 	@failed=""; \
@@ -103,6 +108,9 @@ signoff: final views
 	$(MAKE) --no-print-directory eco eco-views || failed="$$failed eco"; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_eco || failed="$$failed eco-sign-off"; \
 	$(MAKE) --no-print-directory checks check-eco-final $(ECO_CHECKS) || failed="$$failed eco-checks"; \
+	$(MAKE) --no-print-directory metal metal-views metal-picture || failed="$$failed metal"; \
+	signoff run signoff/$(DESIGN)_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_metal || failed="$$failed metal-sign-off"; \
+	$(MAKE) --no-print-directory checks $(METAL_CHECKS) || failed="$$failed metal-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 
 # floorplan, scan and spare-array targets on the placed block; the report is written first so that

@@ -55,6 +55,12 @@ step correlation-case make correlation-case
 step eco-sources make eco-src
 step eco-function signoff run signoff/${design}_eco.toml --only lock,design,bench -j 8 --out build/ci/eco_function
 
+# the metal-only change: its mapping stops where the spares cannot carry a cone, and its sources' bench
+# passes every run
+step metal-stop-case make metal-stop-case
+step metal-sources make metal-src
+step metal-function signoff run signoff/${design}_metal.toml --only lock,design,bench -j 8 --out build/ci/metal_function
+
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
