@@ -38,6 +38,8 @@ DIE = "#f3f1ec"
 NOTCH = "#cfc8b8"
 MACRO = "#fbf8f0"
 INK = "#1a1a1a"
+SPARE_USED = "#e0101a"
+SPARE_MARK = 2
 WIRE = "#8a8a8a"
 
 # distances out from an edge, in pixels
@@ -559,7 +561,7 @@ def draw(args):
     legend_left = left + die_width + reach["east"] + 30
     legend_width = 46 * normal.advance
     bottom = top + die_height + reach["south"] + 20
-    legend_height = 4 * (heading.height + 18) + (len(units) + len(edges) + 12) * (normal.height + 2)
+    legend_height = 5 * (heading.height + 18) + (len(units) + len(edges) + 14) * (normal.height + 2)
     canvas = Canvas(legend_left + legend_width,
                     max(bottom + len(notes) * (normal.height + 2), top + legend_height) + 20)
 
@@ -600,6 +602,19 @@ def draw(args):
         x0, y0 = round(px(box.left)), round(py(box.top))
         canvas.rect(x0, y0, max(round(px(box.right)), x0 + 1), max(round(py(box.bottom)), y0 + 1),
                     colour_of[owner] if owner else NO_UNIT)
+
+    # spare cells on top: a square for each, black while free and red once a change has joined it
+    spare_boxes = {name: box for name, box in cells if name.startswith("spare_")}
+    used = set()
+    for net in design.nets:
+        # a group's own tie net joins only spares, one of them by a tie cell's output
+        tie_net = all(inst.startswith("spare_") for inst, _ in net) and any(pin in ("L", "H") for _, pin in net)
+        if not tie_net:
+            used.update(inst for inst, pin in net if inst in spare_boxes and pin != "CLK")
+    for name, box in spare_boxes.items():
+        x, y = px(box.center().x), py(box.center().y)
+        canvas.rect(x - SPARE_MARK, y - SPARE_MARK, x + SPARE_MARK + 1, y + SPARE_MARK + 1,
+                    SPARE_USED if name in used else INK)
 
     # macros and blocks, their signal pins in black
     places = []
@@ -696,6 +711,11 @@ def draw(args):
         canvas.rect(x, y + 3, x + 22, y + normal.height - 3, colour_of[owner] if owner else NO_UNIT)
         write(f"{owner or 'no unit found':<16}{by_name[owner]:>9,}{by_nets[owner]:>9,}", indent=30)
     y += 14
+    if spare_boxes:
+        write("Spare cells", heading, space=4)
+        write(f"a square each: black free ({len(spare_boxes) - len(used):,}),")
+        write(f"red joined by a change ({len(used):,})")
+        y += 14
     write("Macros", heading, space=4)
     write("outlined in the colour of their unit,")
     write("signal pins in black, labelled with")
@@ -722,7 +742,8 @@ def draw(args):
     height, width = canvas.pixels.shape
     print(f"picture: {args.output}, {width} x {height} pixels, {len(canvas.palette)} colours, "
           f"{sum(by_name.values())} cells named by unit, {sum(by_nets.values()) - by_nets[None]} by their nets, "
-          f"{by_nets[None]} without a unit, {time.time() - started:.1f} s")
+          f"{by_nets[None]} without a unit, {len(spare_boxes)} spares of which {len(used)} joined, "
+          f"{time.time() - started:.1f} s")
 
 
 def caption(args, skipped, unplaced):
