@@ -226,7 +226,8 @@ treats that ``$error`` was not tried.
        every connection closed; traffic again
      - R8, F7, F14, F16
      - passes
-   * - ``test=fabric_reset``
+   * - ``test=fabric_reset`` (with ``+refused_open`` after the metal-only
+       change's patch, see Metal-only change)
      - ``hresetn`` during a core-register transfer in mid-traffic, a fabric
        write in the first cycle after release; a second reset with a
        core-register write in the first cycle; fabric registers back to reset
@@ -601,6 +602,54 @@ checks were not run on the patched copy.
      - four-state
      - ``test=credits`` fails with the same two errors at the same cycles,
        and the same seven other runs fail
+
+Metal-only change
+-----------------
+
+The refused-OPEN report (Peafowl-SMBD interface, Registers, Refused OPEN) is
+tested by ``eco/refused_open_bench.patch``, applied after both patches of the
+late change. It was written from the specification before the RTL patch and
+seen to fail on release 1.1's RTL. The model keeps the expected STATUS[2] and
+every STATUS read of every run is compared with it, including reads in the
+first cycle after a reset. Where an OPEN meets a cancel chain or a release,
+the model cannot tell the outcome, and the bench takes it from the entry
+that it reads afterwards.
+
+The case ``refused_open`` runs on its own with ``+test=refused_open`` and, to
+keep the list at twelve runs, behind ``test=fabric_reset`` with the flag
+``+refused_open``. In about 24,000 cycles it refuses OPENs on connections
+with three parked sends, in mid-traffic, and on one with a release in flight
+(queue 0 held without credit, entry bit 66 checked), and reads STATUS and the
+entry back. It holds the bit through transfers to other registers, a read of
+CONN_CMD and a CONN_CMD that ends ERROR, and clears it with an ignored value,
+a taken OPEN and a CLOSE. After a refusal it applies ``hresetn`` alone
+(STATUS[2] 0 in the first ``hclk`` cycle after release, then CLOSE, polling
+and a re-OPEN that is taken) and ``core_rst_n`` alone (STATUS[2] kept during
+the reset, the sweep and after), with an AHB access in the first cycle after
+each reset, and ends with traffic on the reopened connections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - RTL
+     - simulator
+     - result
+   * - with both changes' patches
+     - late change only (release 1.1)
+     - four-state and sign-off bench (Verilator), 2026-12-22
+     - ``refused_open`` fails with 19 errors, each a STATUS[2] read as 0;
+       ``messages`` fails twice where its OPEN during a cancel chain is
+       refused; the other ten runs pass with the cycle counts of release 1.1
+   * - with both changes' patches
+     - with ``eco/refused_open_rtl.patch``
+     - sign-off design and bench checks (Verilator), 2026-12-22
+     - passes, design 14 of 14 items, bench 16 of 16 items (12 runs)
+
+Not covered: a core reset started cycle by cycle after the core has answered
+a CONN_CMD (design review M4), a bench that tells a refusal seen only in bit
+66 from one seen in bit 65 (the RTL never sets 66 without 65), and coverage
+and mutants on the patched copy, which the metal-only sign-off runs.
 
 Four-state run
 --------------
