@@ -4,19 +4,19 @@ peafowl_smbd,bench_grant_latency_cycles,11
 peafowl_smbd,bench_pull_gbps,78.7
 peafowl_smbd,bench_push_gbps,239.8
 peafowl_smbd,bench_window_cycles,30137
-peafowl_smbd,cell_area_um2,11734
+peafowl_smbd,cell_area_um2,11787.8
 peafowl_smbd,core_area_um2,77009.3
 peafowl_smbd,die_area_um2,79477
 peafowl_smbd,excepted_endpoints,472
 peafowl_smbd,exceptions,10
-peafowl_smbd,hold_slack_ns,0.013343
+peafowl_smbd,hold_slack_ns,0.013606
 peafowl_smbd,max_delays_ns,1
 peafowl_smbd,period_ns,1
-peafowl_smbd,power_mw,76.8455
-peafowl_smbd,setup_slack_ns,0.026682
+peafowl_smbd,power_mw,77.2792
+peafowl_smbd,setup_slack_ns,0.040992
 peafowl_smbd,synth_cells,52365
 peafowl_smbd,timed_endpoints,80082
-peafowl_smbd,wire_length_um,824850
+peafowl_smbd,wire_length_um,814768
 peafowl_smbd_eco,bench_cycles,41841
 peafowl_smbd_eco,bench_grant_latency_cycles,11
 peafowl_smbd_eco,bench_pull_gbps,78.7
