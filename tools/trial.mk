@@ -1,8 +1,8 @@
-# trial top level: two copies of the block from the late change's views, placed and routed by
+# trial top level: two copies of the block from the metal-only change's views, placed and routed by
 # laypnr
 TRIAL := build/trial
 TRIAL_TOP := peafowl_nic_trial
-TRIAL_VIEWS ?= $(ECO_BUILD)/views
+TRIAL_VIEWS ?= build/$(DESIGN)_metal/views
 
 # each corner's cells and its own timing model of the block
 trial_libs = $(subst _$(LIB_CORNER)_,_$(1)_,$(CELL_LIBS)) $(TRIAL_VIEWS)/$(DESIGN)_$(1).lib
@@ -16,6 +16,8 @@ TRIAL_ENV = TRIAL_DIR=$(CURDIR)/trial TRIAL_VIEWS=$(TRIAL_VIEWS) TRIAL_SDC=$(CUR
 TRIAL_ABSTRACT := $(TRIAL)/lef/$(DESIGN).lef
 TRIAL_LEF_FILES = $(LEF_DIR)/asap7_tech_1x_201209.lef $(VT_FLAVOURS:%=$(LEF_DIR)/asap7sc7p5t_28_%_1x_220121a.lef) $(TRIAL_ABSTRACT)
 TRIAL_SCRIPTS := $(wildcard trial/*.tcl)
+# the trial's constraints and what the views add to them, read by every stage that times the top
+TRIAL_CONSTRAINTS = trial/trial.sdc $(TRIAL_VIEWS)/$(DESIGN)_top.sdc
 
 .PHONY: trial trial-check trial-check-case trial-notch-probe
 trial: $(TRIAL)/final/$(TRIAL_TOP).def $(TRIAL)/final/spef.done trial-check $(TRIAL)/trial.png
@@ -28,13 +30,14 @@ $(TRIAL_ABSTRACT): $(TRIAL_VIEWS)/$(DESIGN).lef trial/abstract_lef.py
 	@mkdir -p $(@D)
 	$(PYTHON) trial/abstract_lef.py --abstract $< --cut-size -o $@
 
-$(TRIAL)/floorplan/inputs.sha256: $(TRIAL)/$(TRIAL_TOP).v $(TRIAL_ABSTRACT) trial/trial.sdc $(TRIAL_SCRIPTS) $(CONFIG_FILES) tools/trial.mk FORCE
+$(TRIAL)/floorplan/inputs.sha256: $(TRIAL)/$(TRIAL_TOP).v $(TRIAL_ABSTRACT) $(TRIAL_CONSTRAINTS) $(TRIAL_SCRIPTS) \
+  $(CONFIG_FILES) tools/trial.mk FORCE
 	$(call hash_inputs,"$(TRIAL_LEF_FILES)" "$(call trial_libs,SS)")
-$(TRIAL)/place/inputs.sha256: $(TRIAL)/floorplan/$(TRIAL_TOP).odb $(TRIAL_SCRIPTS) $(CONFIG_FILES) tools/trial.mk FORCE
+$(TRIAL)/place/inputs.sha256: $(TRIAL)/floorplan/$(TRIAL_TOP).odb $(TRIAL_CONSTRAINTS) $(TRIAL_SCRIPTS) $(CONFIG_FILES) tools/trial.mk FORCE
 	$(call hash_inputs,"$(call trial_libs,SS)" "$(call trial_libs,FF)")
-$(TRIAL)/cts/inputs.sha256: $(TRIAL)/place/$(TRIAL_TOP).odb $(TRIAL_SCRIPTS) $(CONFIG_FILES) tools/trial.mk FORCE
+$(TRIAL)/cts/inputs.sha256: $(TRIAL)/place/$(TRIAL_TOP).odb $(TRIAL_CONSTRAINTS) $(TRIAL_SCRIPTS) $(CONFIG_FILES) tools/trial.mk FORCE
 	$(call hash_inputs,"$(call trial_libs,SS)" "$(call trial_libs,FF)")
-$(TRIAL)/route/inputs.sha256: $(TRIAL)/cts/$(TRIAL_TOP).odb $(TRIAL_SCRIPTS) $(CONFIG_FILES) tools/trial.mk FORCE
+$(TRIAL)/route/inputs.sha256: $(TRIAL)/cts/$(TRIAL_TOP).odb $(TRIAL_CONSTRAINTS) $(TRIAL_SCRIPTS) $(CONFIG_FILES) tools/trial.mk FORCE
 	$(call hash_inputs,"$(call trial_libs,SS)" "$(call trial_libs,FF)")
 $(TRIAL)/final/inputs.sha256: $(TRIAL)/route/$(TRIAL_TOP).odb $(TRIAL_SCRIPTS) $(CONFIG_FILES) tools/trial.mk FORCE
 	$(call hash_inputs,"$(call trial_libs,SS)" "$(call trial_libs,TT)" "$(call trial_libs,FF)")
@@ -69,7 +72,7 @@ $(TRIAL)/final/$(TRIAL_TOP).def: $(TRIAL)/final/inputs.sha256
 	@grep '^supply:.*covered' $(@D)/finish.log
 
 # parasitics of the top's nets and the clock offsets, one session a corner
-$(TRIAL)/final/spef.done: $(TRIAL)/final/$(TRIAL_TOP).def
+$(TRIAL)/final/spef.done: $(TRIAL)/final/$(TRIAL_TOP).def $(TRIAL_CONSTRAINTS)
 	@for corner in SS TT FF; do \
 	  $(TRIAL_ENV) CORNER=$$corner STAGE_DIR=$(@D) START_DB=$(@D)/$(TRIAL_TOP).odb \
 	    laypnr -exit trial/extract.tcl > $(@D)/extract_$$corner.log 2>&1 || { tail -20 $(@D)/extract_$$corner.log; exit 1; }; \
