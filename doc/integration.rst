@@ -138,13 +138,16 @@ Hand-off views
 --------------
 
 The transport team receives the block as a set of views written from one
-routed database. ``make views`` writes the set of the signed-off database to
-``build/peafowl_smbd/views``, and ``make eco-views`` the set of the late
-change's database to ``build/peafowl_smbd_eco/views``. Both databases have
-passed sign-off, and the late change's set is the one to take for release
-1.1; it replaces the first set whole. The late change keeps the outline and
-the pins: its abstract and pin table are byte for byte those of the first
-set, and its port-register latencies at SS differ by less than 1 ps. Each set holds
+routed database. Release 1.2 has three: the base with its spare-cell array,
+the late change made on it, and the metal-only change made on the late
+change's layout. ``make views`` writes the base's set to
+``build/peafowl_smbd/views``, ``make eco-views`` the late change's to
+``build/peafowl_smbd_eco/views`` and ``make metal-views`` the metal-only
+change's to ``build/peafowl_smbd_metal/views``. The metal-only change's set is
+the one to take for release 1.2; it replaces any earlier set whole. Both
+changes keep the outline and the pins, so the abstract and the pin table are
+those of the base, and the metal-only change keeps every cell, fill and tap
+of the late change's layout where it was. Each set holds
 ``manifest.txt`` with the size and SHA-256 of every view. Views of two sets
 must never be mixed, because the models, parasitics and netlist describe one
 layout.
@@ -187,13 +190,16 @@ layout.
      - 561,094
    * - constraints that a top level adds for each copy
      - ``peafowl_smbd_top.sdc``
-     - 1,303
+     - 4,472
 
 Sizes and the latencies below are from ``make views`` on the signed-off
 layout of run 16 (``make final`` at commit 7e62ced); the late change's set
 differs in the GDS (148,890,332 bytes), the netlist (10,393,843), the models
-(within 0.1%) and the parasitics (119,331,175 to 119,331,266). Three runs of the views on an earlier
-layout wrote every view with the same SHA-256.
+(within 0.1%) and the parasitics (119,331,175 to 119,331,266). The size of
+``peafowl_smbd_top.sdc`` is that of the late change's set from ``make
+eco-views`` in the worktree at 9888aa4 with these changes, which added the
+bound on ``core_rst_n``. Three runs of the views on an earlier layout wrote
+every view with the same SHA-256.
 
 Layout and abstract
 ~~~~~~~~~~~~~~~~~~~
@@ -290,11 +296,57 @@ clock latency ignored. The model holds the synchronizer's recovery check as
 a setup arc on ``core_rst_n`` with the block's clock latency already
 subtracted, and no bound at the top can take that latency out again, so a
 top that repeats the block's bound on the model reads 164 to 267 ps more
-slack than there is (runs/correlation.rst). The top must bound its own part
-of the path, from its reset source to the copy's ``core_rst_n`` pin, to
-847 ps at SS (1,000 ps less the block's 165.7 ps path and -12.9 ps recovery,
-from flat timing of the trial), and not rely on the model's slack for that
-pin. The views do not yet carry this bound.
+slack than there is (runs/correlation.rst). ``peafowl_smbd_top.sdc``
+therefore bounds the top's own part of the path, from wherever the reset
+comes to the copy's ``core_rst_n`` pin, by what the block's own path leaves
+of the 1.0 ns. That budget follows the rising slew at the pin, because the
+block's reset path and the recovery time do, so the views write a table of
+it for each corner (``reports/reset_budget_*.txt``, from the block's netlist
+and parasitics with the functional constraints), and the file interpolates
+it at the slew that the top's timing gives the pin. The late change's set
+from ``make eco-views`` in the worktree at 9888aa4 with these changes holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rising slew at the pin (ps)
+     - 0
+     - 20
+     - 40
+     - 80
+     - 160
+   * - budget at SS (ps)
+     - 857.4
+     - 849.5
+     - 842.3
+     - 831.0
+     - 815.2
+   * - budget at TT (ps)
+     - 907.1
+     - 899.8
+     - 894.0
+     - 885.9
+     - 874.8
+   * - budget at FF (ps)
+     - 932.3
+     - 926.0
+     - 922.0
+     - 916.6
+     - 909.6
+
+The bound is a ``set_max_delay -ignore_clock_latency -rise_to`` the pin of
+the budget plus the model's setup arc at the pin's slews, so that the arc
+cancels and the top's part alone is held to the budget. Only the release is
+bounded, as only it has the recovery check. With several corners' models
+loaded, as in a layout session that repairs SS and FF together, the least
+budget binds and the arc is taken off at one corner's value, so the bound is
+approximate there; the timing of each corner alone is exact. The file takes the table by the model's library name
+(``peafowl_smbd_SS`` and so on) and stops with an error on a library that it
+does not hold. The top's own bound on its reset, if it states one from its
+reset source through the copy's pin, must rank below this one, for example
+as a ``-through`` of the pin (``trial/trial.sdc``). Times are in ps, the unit
+of the kit's Liberty. The slew is read when the file is read, so a top reads
+its constraints after its parasitics.
 
 OpenSTA reads each model back (``read_liberty``) and times paths through it.
 Each model has 591 setup, 590 hold and 974 clock-to-output arc sets. OpenSTA's
@@ -377,6 +429,27 @@ The ``hclk`` tree is lengthened at its root by six buffers to arrive with
 ``core_clk``'s, so that shift mode, which clocks both in phase, needs no hold
 delay on the paths between them.
 
+Port budgets at a top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A top that times the block from its models and has no neighbour registers of
+its own on a port counts the port's budget from its clock at the latency of
+the neighbours, which the NIC clocks with the block's port registers: the
+mean of early and late arrival at the copy's clock pin plus the mean above
+for that clock and corner. A budget counted from a reference pin is not the
+same. OpenSTA takes the reference pin's late arrival in setup checks and its
+early one in hold checks, with no reconvergence credit against the copy's
+own clock path. Such a budget is therefore counted from a point half the
+spread between early and late arrival later in setup checks and earlier in
+hold checks, which makes inputs pessimistic and outputs optimistic, and the
+spread grows with the top's trunk. The trial top level counts every budget from the
+buffer that drives the copy's clock pin and takes that half back
+(``trial/trial.sdc``). Counted from a stand-in's clock pin without it, the
+trial missed setup by up to 19.9 ps at SS on the west inputs of ``u_port1``
+and needed hold buffers on them (runs/trial.rst). The latencies differ by
+corner, so a session that times several corners at once reads such
+constraints once for each corner, as a mode of its own.
+
 Accuracy of the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -414,20 +487,27 @@ each port's transport engine in its notch, one register on every notch port
 (runs/trial.rst). It places, builds the clock tree and the power grid, and
 routes with no overflow and no router marker, and every signal pin of both
 copies is reached. The top's M9 straps lie over every supply pin of both
-copies. The stand-ins are clocked within 9 ps of each copy's pin arrival plus
-the mean latency above.
+copies. The stand-ins are clocked within 9.9 ps of each copy's pin arrival
+plus the mean latency above. With the budgets of the west and south edges
+counted as the section Port budgets at a top level describes, the trial
+meets setup and hold at SS, TT and FF (worst setup +36.8 ps at SS and worst
+hold +14.4 ps at FF, in the run of runs/trial.rst).
 
 ``make correlation`` times the routed trial at SS, TT and FF with each copy
 as its model and flat, from its netlist and parasitics, and compares every
 boundary path against the bar above (runs/correlation.rst). Of 2,154 setup
-and 2,152 hold paths at each corner, seven are beyond it: the setup of
-``core_rst_n`` on both copies at each corner, for the reason given above,
-and the FF hold of ``u_port1/smb_req_data[76]``, 5.1 ps optimistic, where the
-top's hold buffer drives a net that runs on inside the block and the model
-sees its whole load at the pin. Output paths agree within 2.5 ps. Inputs
-read up to 19.5 ps pessimistic, because some of the models' hold and setup
-tables of ``core_clk`` inputs stand up to 20 ps above what the block alone
-gives at the same slews; the cause in the model writer was not found.
+and 2,152 hold paths at each corner, none is beyond it. The setup of
+``core_rst_n``, under the bound of ``peafowl_smbd_top.sdc``, reads 0.2 to
+0.5 ps pessimistic. Output paths agree within 2.2 ps. Inputs read up to
+19.5 ps pessimistic, because some of the models' hold and setup tables of
+``core_clk`` inputs stand up to 20 ps above what the block alone gives at the
+same slews; the cause in the model writer was not found. The worst optimism
+is the hold of ``smb_req_data[76]``, 3.6 to 4.1 ps: the net from the pin
+runs on for some 14 ps inside the block to its first cell, which a pin-based
+model cannot hold, so that a top driving the pin with a cell weaker than a
+BUFx4 reads its hold more optimistic still (5.1 ps with a BUFx2 in release
+1.1's trial). A buffer at the pin in the block's layout would end that net at
+the edge; it has not been added.
 
 Not checked
 ~~~~~~~~~~~
@@ -445,7 +525,20 @@ change on the signed-off routed database by ``make eco``, so the outline,
 the pins and their order are those of the signed-off block, and the late
 change's views replace the first set once it has passed sign-off. The change
 is confined to the credit unit's next-state logic, adds no register and
-changes no port or format. Of the 72,713 placed instances (fill and taps
-left out), 1,155 were added, removed, resized or moved (1.59%). A transport
+changes no port or format. On release 1.1's base, 1,155 of the 72,713 placed
+instances (fill and taps left out) were added, removed, resized or moved
+(1.59%); re-applied to release 1.2's base, which has the spare array, it
+changed 1.39% (runs/eco.rst). A transport
 engine that relied on the block sending on its last credit with nothing to
 grant will now see such a send wait until the host posts a receive buffer.
+
+Metal-only change
+-----------------
+
+After the late change, STATUS[2] reports an OPEN that the credit unit
+refused (Peafowl-SMBD interface, Registers, Refused OPEN). It is made on the
+late change's routed layout with the spare cells alone, in its metal layers:
+no cell, fill or tap is added, removed, moved or resized, and the clock tree
+keeps its cells and sinks (runs/metal.rst). A driver that reads STATUS after
+each OPEN can now tell a refused one and retry after a CLOSE. Nothing else
+that the transport engine sees changes.

@@ -25,23 +25,31 @@ Inputs
    * - input
      - version
    * - trial top level
-     - the trial routed by ``make trial`` at commit 5730ef5, in
-       ``build/trial/final`` (netlist SHA-256
-       ``f08fa516…``, top SPEF ``e136d4aa…``, the same file at each corner)
+     - the trial routed by ``make trial`` in the worktree at 9888aa4 with
+       these changes, in ``build/trial/final`` (netlist SHA-256
+       ``2d9ab0c2…``, top SPEF ``9844ee75…`` at SS and ``77b56961…`` at TT
+       and FF)
    * - views
-     - ``make eco-views`` at commit 5730ef5 (release 1.1),
+     - ``make eco-views`` in the same worktree,
        ``build/peafowl_smbd_eco/views``
    * - models (manifest SHA-256)
      - SS ``50dc36ea…``, TT ``00bc87fb…``, FF ``9e7b5034…``, byte for byte
-       those of release 1.0
+       those of release 1.0 and 1.1
    * - top constraint fragment
-     - ``peafowl_smbd_top.sdc``, SHA-256 ``53473fa0…``
+     - ``peafowl_smbd_top.sdc``, SHA-256 ``643b00e5…``
 
-Release 1.1 changes the abstract (M9 left open) and adds the fragment. The
-models, netlist and SPEF are those that the first comparison used. Every
-hash is in ``build/correlation/inputs.sha256``. The commands were ``make
-correlation``, ``make correlation-crossings``, ``make correlation-bad`` and
-``make correlation-case``.
+This comparison adds the bound on ``core_rst_n`` to the fragment and counts
+the trial's port budgets from the neighbours' latency (runs/trial.rst, Port
+budgets), so the trial is routed again. The SS SPEF differs from the TT and
+FF files on two nets (``p1_ahb_hwdata[2]`` and ``[3]``) in how the same total
+capacitance is split into segments and coupling; in release 1.1's trial the
+three files were the same. Every hash is in
+``build/correlation/inputs.sha256``. The commands were ``make eco-views``,
+``make trial``, ``make correlation``, ``make correlation-bad`` and ``make
+correlation-case``, with ``THREADS=4`` and ``CORRELATION_THREADS=4``. ``make
+correlation-crossings`` was not run again, because it times the block alone
+from its views and the block's functional constraints, none of which
+changed.
 
 Derates and constraints as read
 -------------------------------
@@ -61,8 +69,8 @@ equal its check arc.
    * - top cells, top nets
      - 1.05
      - 0.95
-     - 1,304 and 1,954
-     - 1,304 and 1,558
+     - 928 and 1,578
+     - 928 and 1,182
    * - block cells, block nets
      - 1.05
      - 0.95
@@ -84,9 +92,10 @@ OpenSTA's timing graph. Both copies together hold 1,948 clock-to-output, 1,182
 setup, 1,180 hold, 4 period and 4 width arcs, and no other kind, so no model
 arc is ever timed as a clock arc and the fragment's clock derate of 1.0 acts
 on nothing. A session fails when ``TRIAL_VIEWS`` is unset, and a model or
-flat session also when the fragment is missing. With a fragment that sets
-1.0 on the data arcs and 1.02 on late checks, 322 of 324 model data arcs and
-193 of 396 model check arcs were reported off (``build/correlation/checks/``).
+flat session also when the fragment is missing. In release 1.1's comparison,
+a fragment that set 1.0 on the data arcs and 1.02 on late checks had 322 of
+324 model data arcs and 193 of 396 model check arcs reported off; that was
+not repeated here.
 
 Results
 -------
@@ -103,40 +112,39 @@ Results
    * - SS
      - 2,154 and 2,152
      - 180 and 182
-     - +267.0 ps, setup ``u_port0/core_rst_n``
-     - -19.5 ps, hold ``u_port0/xport_hdr_data[14]``
-     - 2
+     - +3.7 ps, hold ``u_port1/smb_req_data[76]``
+     - -19.5 ps, hold ``u_port1/xport_hdr_data[14]``
+     - 0
    * - TT
      - 2,154 and 2,152
      - 180 and 182
-     - +201.1 ps, setup ``u_port0/core_rst_n``
-     - -14.0 ps, hold ``u_port0/stor_tdata[69]``
-     - 2
+     - +4.1 ps, hold ``u_port1/smb_req_data[76]``
+     - -13.9 ps, hold ``u_port1/stor_tdata[69]``
+     - 0
    * - FF
      - 2,154 and 2,152
      - 180 and 182
-     - +163.8 ps, setup ``u_port0/core_rst_n``
-     - -10.6 ps, hold ``u_port0/stor_tdata[69]``
-     - 3
+     - +3.6 ps, hold ``u_port1/smb_req_data[76]``
+     - -10.5 ps, hold ``u_port0/stor_tdata[69]``
+     - 0
 
-``make correlation`` fails on these seven paths:
+``make correlation`` passes:
 
 .. code-block:: text
 
-   FAIL  optimism SS setup u_port0/core_rst_n from p0_core_rst_n: model 1103.5 ps, flat 836.5 ps, +267.0 ps against 5 ps (arrival -165.7, required +101.3)
-   FAIL  optimism SS setup u_port1/core_rst_n from p1_core_rst_n: model 941.3 ps, flat 675.9 ps, +265.4 ps against 5 ps (arrival -181.9, required +83.5)
-   FAIL  optimism TT setup u_port0/core_rst_n from p0_core_rst_n: model 1095.3 ps, flat 894.2 ps, +201.1 ps against 5 ps (arrival -110.7, required +90.3)
-   FAIL  optimism TT setup u_port1/core_rst_n from p1_core_rst_n: model 987.4 ps, flat 787.1 ps, +200.3 ps against 5 ps (arrival -120.5, required +79.8)
-   FAIL  optimism FF hold u_port1/smb_req_data[76] from p1_smb_req_data[76]: model 31.7 ps, flat 26.6 ps, +5.1 ps against 5 ps (arrival -59.6, required -64.7)
-   FAIL  optimism FF setup u_port0/core_rst_n from p0_core_rst_n: model 1087.3 ps, flat 923.5 ps, +163.8 ps against 5 ps (arrival -79.8, required +84.0)
-   FAIL  optimism FF setup u_port1/core_rst_n from p1_core_rst_n: model 1009.1 ps, flat 845.6 ps, +163.5 ps against 5 ps (arrival -86.2, required +77.3)
+   SS: worst optimism +3.7 ps, hold u_port1/smb_req_data[76] from p1_smb_req_data[76]
+   SS: worst pessimism -19.5 ps, hold u_port1/xport_hdr_data[14] from p1_launch_50/QN
+   TT: worst optimism +4.1 ps, hold u_port1/smb_req_data[76] from p1_smb_req_data[76]
+   TT: worst pessimism -13.9 ps, hold u_port1/stor_tdata[69] from p1_stor_tdata[69]
+   FF: worst optimism +3.6 ps, hold u_port1/smb_req_data[76] from p1_smb_req_data[76]
+   FF: worst pessimism -10.5 ps, hold u_port0/stor_tdata[69] from p0_stor_tdata[69]
+   correlate: every boundary path within +5 and -20 ps
 
-Every output path now agrees within -2.5 and +2.4 ps at SS, -1.8 and +1.1 ps
-at TT, and -1.1 and +1.4 ps at FF. On inputs, leaving out ``core_rst_n``,
-the model is at most 4.8, 5.0 and 5.1 ps optimistic at SS, TT and FF, always
-on the hold of ``u_port1/smb_req_data[76]``. The tables, logs, path reports
-of the pins named here (``*.paths.rpt``) and ``correlation.txt`` are in
-``build/correlation/``.
+Every output path agrees within -2.2 and +0.8 ps at SS, -1.7 and +1.0 ps at
+TT, and -1.2 and +1.5 ps at FF. The new port budgets count from the same
+buffer output in both timings, whose arrival the two agree on. The tables,
+logs, path reports of the pins named here (``*.paths.rpt``) and
+``correlation.txt`` are in ``build/correlation/``.
 
 ``core_rst_n``
 ~~~~~~~~~~~~~~
@@ -144,41 +152,81 @@ of the pins named here (``*.paths.rpt``) and ``correlation.txt`` are in
 ``core_rst_n`` reaches only the reset synchronizer ``u_core_reset``, whose
 two DFFASRHQNx1 registers check its release with a recovery check. The block
 bounds the path with ``set_max_delay 1000 -ignore_clock_latency -from
-[get_ports core_rst_n]``, and ``trial/trial.sdc`` sets the same bound on each
-top pin. In flat timing the bound ends at the recovery check of
-``u_core_reset.rst_n$_DFF_PN0_/RESETN`` with no clock latency counted
+[get_ports core_rst_n]``. In flat timing the bound ends at the recovery check
+of ``u_core_reset.rst_n$_DFF_PN0_/RESETN`` with no clock latency counted
 (required time 1,012.9 ps at SS, for a recovery time of -12.9 ps). The model
 writes the recovery check as a setup arc on ``core_rst_n`` (-114.15 ps at SS
 at the trial's slews), and that arc already subtracts the block's clock
-latency to the synchronizer. A bound at the top cannot take out latency
-that an arc holds, so the model counts it as slack. The optimism is that
-latency, 267.0 ps at SS (165.7 ps data path inside the block, -12.9 ps
-recovery, -114.15 ps arc), 201 ps at TT and 164 ps at FF. Flat timing still
-leaves 675.9 ps of slack at SS, so the trial has no reset miss, but a top
-that relies on the model for this bound reads its slack 164 to 267 ps too
-large.
+latency to the synchronizer. A bound at the top cannot take out latency that
+an arc holds, so in release 1.1, with ``trial/trial.sdc`` repeating the
+block's bound from each top pin, the model counted that latency as slack:
++267.0 ps at SS, +201.1 ps at TT and +163.8 ps at FF.
+
+The fix is in the views. For each corner ``make views`` times the block's
+reset path on its own netlist and parasitics with the functional constraints,
+at rising slews of 0 to 320 ps at the port, and writes what the block's path
+and recovery time leave of the 1.0 ns (``flow/views_reset.tcl``,
+``reports/reset_budget_*.txt``: 857.4 ps at SS for a sharp edge, 842.3 ps at
+40 ps). ``peafowl_smbd_top.sdc`` carries these tables and, for each model,
+bounds the rising path to its ``core_rst_n`` pin by the budget at the slew
+that the top's timing gives the pin, plus the model's own setup arc at the
+pin's slews, so that the arc cancels. The top's own part of the path is then
+held to what the block leaves, with no latency counted. ``trial/trial.sdc``
+now states its whole-path bound through each copy's pin (``-through``),
+which ranks below the fragment's bound to the pin and still times the flat
+path to the synchronizer.
+
+.. code-block:: text
+
+   model         27.96    0.00   10.65 ^ u_port0/core_rst_n (peafowl_smbd)
+                        732.47  732.47   max_delay
+                        114.15  846.62   library setup time
+                                835.97   slack (MET)
+   flat          49.15    2.81  176.36 ^ u_port0/u_core_reset.rst_n$_DFF_PN0_/RESETN (DFFASRHQNx1_ASAP7_75t_SL)
+                       1000.00 1000.00   max_delay
+                         12.87 1012.87   library recovery time
+                                836.51   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``u_port0`` model, flat (ps)
+     - ``u_port1`` model, flat (ps)
+     - model minus flat (ps)
+   * - SS
+     - 835.97, 836.51
+     - 694.75, 695.15
+     - -0.54, -0.40
+   * - TT
+     - 893.73, 894.20
+     - 797.51, 797.81
+     - -0.48, -0.29
+   * - FF
+     - 923.01, 923.47
+     - 851.91, 852.11
+     - -0.46, -0.20
+
+At SS the rising slew at the pin is 28.0 ps on ``u_port0``, driven by the
+top's port, and 66.8 ps on ``u_port1``, behind two buffers, and the block's
+path in flat timing is 165.7 and 177.7 ps. The budgets at the two slews are
+846.6 and 834.7 ps, so one budget for both, taken at the sharper slew, would
+have left ``u_port1`` 11.9 ps optimistic. ``scripts/trial_timing.tcl`` is
+unchanged: the fragment's bound ends at the model's check, as before.
 
 The first comparison listed this pin as timed in the model only. That was a
 fault of ``scripts/trial_timing.tcl``, whose search for a pin's fanout ends
 walked on past ``RESETN``, which has arcs on to the register's output as
 well as its recovery check, and so never asked for the path into the check.
 A pin with a timing check now ends the search, which changed no other row of
-the tables (``build/correlation/before_reset_ends/`` holds the run before).
-
-The fix belongs to the views. A model cannot hold a bound that ignores clock
-latency, so the fragment would have to bound the top's part of the path to
-each copy's ``core_rst_n`` pin itself, with the budget less the block's own
-reset path, and have the model's arc left out. This was not tried in release
-1.1. The integration notes give the top's part of the bound from this flat
-timing instead (847 ps at SS: 1,000 ps less the block's 165.7 ps path and
--12.9 ps recovery).
+the tables.
 
 FF hold of ``u_port1/smb_req_data[76]``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's hold buffer ``hold3512`` (BUFx2) drives ``p1_smb_req_data[76]``
-into the block, and in flat timing the net runs on for 13.9 ps inside it to
-``u_port1/rebuffer8230/A``:
+In release 1.1's trial the top's hold buffer ``hold3512`` (BUFx2) drove
+``p1_smb_req_data[76]`` into the block, and in flat timing the net runs on
+for 13.9 ps inside it to ``u_port1/rebuffer8230/A``:
 
 .. code-block:: text
 
@@ -192,16 +240,37 @@ resistance shields part of it, so the buffer takes 24.12 ps and the wire
 13.92 ps to the first cell inside. The model sees the whole load at its pin,
 so the buffer takes 30.75 ps and the wire 1.59 ps, and the arc adds the inner
 wire as driven from the pin. From the buffer's input to the register's D pin
-the model is therefore 5.1 ps later than flat timing, which it reads as hold
-slack. A pin-based model cannot hold a net split at the block's edge. The
-path is 0.1 ps beyond the bar at FF and within it at TT (+5.0 ps) and SS
-(+4.8 ps).
+the model was therefore 5.1 ps later than flat timing, which it read as hold
+slack, 0.1 ps beyond the bar at FF.
+
+In the trial routed again the pin needs no hold buffer, and the top's input
+port (``set_driving_cell`` BUFx4) drives it straight:
+
+.. code-block:: text
+
+   model  1   17.44   29.74   13.30  395.29 v p1_smb_req_data[76] (in)
+                      30.22    0.00  395.29 v u_port1/smb_req_data[76] (peafowl_smbd)
+   flat   1   17.44   32.46   20.07  402.04 v p1_smb_req_data[76] (in)
+                      52.95    0.00  402.04 v u_port1/rebuffer8230/A (BUFx2_ASAP7_75t_L)
+
+The error is the same in kind and now 3.6 ps at FF, 4.1 ps at TT and 3.7 ps
+at SS, inside the bar only because the driver is stronger. ``smb_req_data[44]``
+and ``[30]`` read up to 3.7 and 3.4 ps optimistic on hold; their paths were
+not read. The pin was not fixed. A
+pin-based model cannot hold a net split at the block's edge, so the fix is in
+the block's layout: a buffer at the pin, as its other inputs have, so that
+the net that a top drives ends at the edge. That is a change to the routed
+block and its sign-off, and was not made. Until then a top that drives these
+pins with a cell weaker than the trial's BUFx4 reads their hold up to some
+5 ps optimistic.
 
 Input pessimism
 ~~~~~~~~~~~~~~~
 
-Input paths read up to 19.5 ps pessimistic, within the bar. For the worst,
-the SS hold of ``u_port0/xport_hdr_data[14]`` from ``p0_launch_50/QN``, the
+Input paths read up to 19.5 ps pessimistic, within the bar, in this
+comparison as in release 1.1's, from which the analysis below is. For the
+worst, the SS hold of ``u_port0/xport_hdr_data[14]`` from ``p0_launch_50/QN``
+(-19.5 ps on both copies here), the
 model's falling hold arc is 174.98 ps at the pin's slews (21.3 ps on
 ``core_clk``, 63.6 ps on the data pin). Flat timing amounts to 155.5 ps
 there, as 302.6 ps of late clock latency inside the block, less 152.5 ps of
@@ -226,7 +295,7 @@ agree within 0.5 ps. ``xport_hdr_valid``'s setup tables read 5.3 and 7.8 ps
 high and ``smb_req_valid``'s rising hold table 5.4 ps high. The setup error of
 ``xport_hdr_valid`` shows in the bad case below (-7.0 ps in the real
 comparison), and that of ``smb_req_data[12]`` gives the worst setup
-pessimism (-17.7 ps at SS). Timing the block without ``scan_en``'s case
+pessimism (-17.7 ps at SS in release 1.1's comparison, -17.4 ps here). Timing the block without ``scan_en``'s case
 analysis changes none of these values. The cause lies in the router's model
 writer and was not found. OpenSTA's own ``write_timing_model`` on the block
 alone writes the arcs without derates (147.37 ps for the same falling hold
@@ -247,30 +316,39 @@ cell's derate set to 1.0 by ``trial/trial.sdc`` and no top fragment
    * - figure
      - release 1.0's views
      - release 1.1's views
+     - with the reset bound and the new port budgets
    * - failures of ``make correlation``, three corners
      - 5,863
      - 7
+     - 0
    * - output paths, model minus flat
      - +10.4 to +35.3 ps (every one beyond the bar)
      - -2.5 to +2.4 ps
+     - -2.2 to +1.5 ps
    * - setup through ``scan_in[0]``, both copies
      - +152.5 to +275.4 ps
+     - untimed in both, cut by the fragment
      - untimed in both, cut by the fragment
    * - setup of ``core_rst_n``
      - timed in the model only
      - +163.5 to +267.0 ps
+     - -0.54 to -0.20 ps
    * - FF hold of ``u_port1/smb_req_data[76]``
      - +5.1 ps
      - +5.1 ps
+     - +3.6 ps, with a stronger driver
    * - worst input pessimism
+     - -19.5 ps
      - -19.5 ps
      - -19.5 ps
 
 The output paths were optimistic because the models' clock-to-output arcs
 hold no derate, while ``trial/trial.sdc`` set the model cell's derate to
 1.0. The fragment now derates those arcs as data arcs (0.95 and 1.05) and
-leaves the checks at 1.0. The input side did not change, as the models and
-the top's input paths are the same.
+leaves the checks at 1.0. From release 1.0's views to release 1.1's the
+input side did not change, as the models and the top's input paths were the
+same. The last column is a new routing of the trial, so its top paths
+differ from the first two.
 
 Exceptions with a ``-to``
 -------------------------
@@ -311,21 +389,27 @@ Bad case
 tables in a copy of the SS model by 50 ps (16 table lines) and times it as
 the real model. Its comparison fails on exactly the setup of
 ``xport_hdr_valid`` on both copies, by +43.0 ps each (the real model reads
--7.0 ps there), and on nothing that the real comparison passes. The excerpt
-in ``tests/cases/correlation_faster_arc_{model,flat}.csv`` was written again
-with the new table columns, and ``make correlation-case`` fails on it
-exactly as ``tests/cases/correlation_faster_arc.fails`` lists:
+-7.0 ps there), and on nothing that the real comparison passes:
 
 .. code-block:: text
 
-   FAIL  optimism SS setup u_port0/xport_hdr_valid from p0_launch_0/QN: model 495.3 ps, flat 452.3 ps, +43.0 ps against 5 ps (arrival -344.6, required -301.6)
-   FAIL  optimism SS setup u_port1/xport_hdr_valid from p1_launch_0/QN: model 496.8 ps, flat 453.7 ps, +43.0 ps against 5 ps (arrival -344.0, required -301.0)
-   correlate: the bad case fails as listed
+   FAIL  optimism SS setup u_port0/xport_hdr_valid from p0_launch_0/QN: model 490.5 ps, flat 447.5 ps, +43.0 ps against 5 ps (arrival -343.8, required -300.7)
+   FAIL  optimism SS setup u_port1/xport_hdr_valid from p1_launch_0/QN: model 495.8 ps, flat 452.8 ps, +43.0 ps against 5 ps (arrival -343.9, required -300.9)
+
+The rule also writes the excerpt in
+``tests/cases/correlation_faster_arc_{model,flat}.csv`` again, whose rows of
+``ahb_*``, ``smb_req_valid`` and ``stor_tvalid`` now differ by the new port
+budgets. The committed excerpt, from release 1.1's tables, was kept, and
+``make correlation-case`` fails on it exactly as
+``tests/cases/correlation_faster_arc.fails`` lists (``correlate: the bad
+case fails as listed``).
 
 Run time and memory
 -------------------
 
-Each session ran on 2 threads, with at most four sessions at once.
+Each session ran on 4 threads, one at a time. The block-alone sessions are
+from release 1.1's comparison, on 2 threads with at most four sessions at
+once.
 
 .. list-table::
    :header-rows: 1
@@ -334,19 +418,19 @@ Each session ran on 2 threads, with at most four sessions at once.
      - wall time
      - peak memory
    * - model, one corner
-     - 24 to 28 s
-     - 0.40 GB
+     - 12 to 13 s
+     - 0.39 GB
    * - flat, one corner
-     - 478 to 488 s
+     - 183 to 211 s
      - 3.4 GB
    * - block alone, one corner (crossings)
      - 251 to 254 s
      - 1.8 GB
-   * - ``make correlation``, three corners, three jobs
-     - 9.1 min
+   * - ``make correlation``, three corners, one job
+     - 10.6 min
      -
    * - ``make correlation-bad``
-     - 29 s
+     - 12 s
      -
 
 Not checked
@@ -366,5 +450,10 @@ Not checked
   exception itself is not named.
 - Shift mode has no models and was not compared. The SS and FF models rest
   on the SRAMs' typical view, as the flat timing does.
-- The fixes for ``core_rst_n`` and for the split net of
-  ``smb_req_data[76]`` were not tried.
+- The split net of ``smb_req_data[76]`` was not fixed; it needs a buffer at
+  the pin in the block's layout. ``smb_req_data[44]`` and ``[30]`` come
+  within 1.4 and 1.6 ps of the bar, and their paths were not read.
+- The reset budget was checked on this trial's two pins only, at slews of
+  28 and 67 ps at SS, and the budget tables were not compared with a
+  second way of timing the block's reset path.
+- ``make correlation-crossings`` was not run again (Inputs, above).

@@ -9,10 +9,17 @@ holds one register on every notch port: 134 launch registers that drive the
 block's inputs and 423 capture registers that take its outputs, clocked by the
 top's ``core_clk``. The west- and south-edge ports of both copies go to
 top-level pins (``p0_*``, ``p1_*``), constrained by ``trial/trial.sdc`` with
-the block's own budgets. The figures below are from ``make trial`` at commit
-5730ef5, on the views of release 1.1 (abstract with M9 open,
-``peafowl_smbd_top.sdc``), about two minutes on 8 threads. The first routing,
-on release 1.0's views, differed in the top's timing only (worst SS setup
+the block's own budgets, counted from the top's clock at the latency that the
+NIC gives the neighbours on those ports (Port budgets, below). The figures
+below are from ``make trial`` in the worktree at 9888aa4 with these changes,
+on 4 threads in under a minute, on the late change's views as ``make
+eco-views`` writes them there: abstract, pin table and models byte for byte
+those of release 1.1, and ``peafowl_smbd_top.sdc`` with the bound on
+``core_rst_n`` (runs/correlation.rst). The before case is ``make trial`` on
+the unchanged worktree at 9888aa4, on release 1.1's views with their own
+``peafowl_smbd_top.sdc``, which repeated the figures of the routing at commit
+5730ef5 exactly. The first routing, on
+release 1.0's views, differed in the top's timing only (worst SS setup
 -34.7 ps, 2,962 hold buffers), because the models' clock-to-output arcs were
 then read without derates.
 
@@ -129,46 +136,47 @@ detailed routing. On the extracted top (mean of early and late arrival, ps):
      - block's mean latency
    * - SS
      - 0
-     - 228.9
-     - 506.9 (503.0, 509.1)
-     - 278.0 (274.2, 280.2)
+     - 228.7
+     - 507.1 (503.6, 509.9)
+     - 278.3 (274.9, 281.1)
      - 279.2
    * - SS
      - 1
-     - 334.8
-     - 623.0 (620.2, 626.2)
-     - 288.2 (285.4, 291.4)
+     - 334.6
+     - 623.7 (620.3, 627.2)
+     - 289.1 (285.7, 292.6)
      - 279.2
    * - TT
      - 0
-     - 159.5
-     - 371.6
-     - 212.0 (208.2, 214.4)
+     - 159.4
+     - 372.1
+     - 212.7 (209.2, 215.9)
      - 212.1
    * - TT
      - 1
-     - 254.8
-     - 466.5
-     - 211.7 (208.9, 215.1)
+     - 254.6
+     - 466.9
+     - 212.2 (208.2, 216.2)
      - 212.1
    * - FF
      - 0
-     - 119.9
-     - 294.3
-     - 174.4 (170.7, 177.0)
+     - 119.6
+     - 294.9
+     - 175.3 (171.2, 178.8)
      - 174.1
    * - FF
      - 1
-     - 209.1
-     - 376.1
-     - 167.0 (163.9, 170.5)
+     - 208.8
+     - 376.2
+     - 167.3 (162.8, 171.6)
      - 174.1
 
 The block's mean latencies are those of the late change's views
-(``reports/port_latency_*.txt``). The stand-ins come within 9.0 ps of them at
-SS and 7.1 ps at FF. ``hclk`` is a buffered net with no register at the top;
-it reaches ``u_port0`` at 31.7 ps and ``u_port1`` at 334.1 ps at SS, which
-the AHB-Lite budgets, counted from the source, do not follow.
+(``reports/port_latency_*.txt``). The stand-ins come within 9.9 ps of them at
+SS and 6.8 ps at FF. ``hclk`` is a buffered net with no register at the top.
+It reaches ``u_port0`` between 31.7 and 36.2 ps and ``u_port1`` between 297.0
+and 334.4 ps at SS (early and late), and the AHB-Lite budgets follow each
+copy's pin (Port budgets, below).
 
 Routing
 -------
@@ -185,43 +193,141 @@ signal pin of both copies is reached by a routed wire
 
 With ``p0_xport_hdr_valid``'s wire removed from the routed DEF
 (``make trial-check-case``), the check fails with ``FAIL unreached
-u_port0/xport_hdr_valid``. The top holds 1,114 stand-ins, 95 clock buffers,
-3,517 hold buffers and 159 other repair cells, and 53,092 um of signal wire.
-No GDS was merged and no DRC deck was run on the top; the router's markers
-are the only DRC figure.
+u_port0/xport_hdr_valid``, as before the change. The top
+holds 1,114 stand-ins, 100 clock buffers, 2,393 hold buffers and 115 other
+repair cells, and 52,612 um of signal wire, where the before case held 102,
+3,517, 152 and 53,092 um (cells counted by instance name in the routed
+netlist, wire from the router's log). No GDS was merged and no DRC deck was
+run on the top; the router's markers are the only DRC figure.
+
+Port budgets
+------------
+
+Before the change the budgets of the west and scan ports counted from the
+first stand-in's clock pin (``-reference_pin``). OpenSTA takes a reference
+pin's late arrival in setup checks and its early one in hold checks, and gives
+a port's path no reconvergence credit against the copy's own clock path, so
+the 5% derates acted on the whole trunk at both ends. At SS the launch of
+``p1_stor_tvalid`` counted from 658.2 ps, where the stand-ins' mean is
+623.0 ps, and its capture from 314.9 ps at the copy's pin, where the mean is
+334.8 ps. The same pessimism at FF asked for hold buffers on the west inputs,
+which are slower at SS (18.7 ps on ``p1_stor_tvalid``, 35.5 ps on
+``p0_stor_tvalid``). The AHB-Lite budgets counted from the source plus the
+block's ``hclk`` latency, so they ignored the 280 ps between the two copies'
+``hclk`` pins, and hold repair gave ``u_port1``'s AHB-Lite inputs up to five
+delay cells each.
+
+In the NIC the neighbours on these ports are clocked with the block's own port
+registers. Every budget of the west and south edges now counts from the top's
+clock at that latency: the mean of early and late arrival at the copy's clock
+pin plus the block's mean port-register latency of that clock at the corner,
+from the views' report. The reference pin is the buffer that drives the copy's
+clock pin, so that the budget follows the tree at every corner and is the same
+in both timings of ``make correlation``, and half the spread between its early
+and late arrival is taken out of each budget (``port_budgets`` in
+``trial/trial.sdc``). The budgets themselves are the block's (550 ps on the
+west edge, 400 ps on scan, 1,000 ps on AHB-Lite and 800 ps on ``hresetn``,
+minimum 0). For ``p1_ahb_hrdata[7]`` at SS the output delay is 731.94 ps,
+counted from the late arrival of 333.70 ps at ``p1_hclk_pin_1`` (early
+296.42 ps). The output is then required at 1,601.76 ps before uncertainty:
+the next edge at 2,000 ps, plus the mean of 315.06 ps and the block's
+286.7 ps, less the 1,000 ps budget.
+
+The latencies differ by corner, so a layout session that repairs SS and FF
+together reads the constraints once for each corner, as a mode of its own
+(``read_trial_sdc`` in ``trial/libraries.tcl``). The stages read them again
+wherever a delay buffer goes ahead of a copy's clock pin, which makes that
+buffer the new reference, and ``trial/extract.tcl`` reads them after the
+parasitics. ``tools/trial.mk`` now reruns every stage that times the top when
+``trial/trial.sdc`` or the views' ``peafowl_smbd_top.sdc`` changes.
 
 Timing of the top
 -----------------
 
-The router's own report on the extracted top, with each copy as its timing
-model and ``peafowl_smbd_top.sdc`` applied:
+The router's own report on the extracted top, each corner in a session of
+its own, with each copy as its timing model and ``peafowl_smbd_top.sdc``
+applied:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - worst setup (ps)
-     - worst hold (ps)
+     - worst setup before (ps)
+     - worst setup after (ps)
+     - TNS before, after (ps)
+     - worst hold before (ps)
+     - worst hold after (ps)
    * - SS
      - -19.9 (``p1_stor_tvalid``)
+     - +36.8 (``p1_stor_tvalid``)
+     - -49.7, 0
      - +47.1
+     - +41.1
    * - TT
      - +117.9
+     - +151.5
+     - 0, 0
      - +21.7
+     - +28.4
    * - FF
      - +186.5
-     - +8.5
+     - +210.9
+     - 0, 0
+     - +8.5 (``p1_stor_tvalid``)
+     - +14.4 (``p0_cap_65`` to ``p0_launch_65``)
 
-The SS miss is the trial's constraint model, not the block. The budgets of
-the west and south ports count from a stand-in's clock pin
-(``-reference_pin``), and OpenSTA gives a port's input delay no clock
-reconvergence credit, so the 5% derates act on both the stand-in's 620 ps
-and the copy pin's 335 ps of trunk, about 48 ps at SS for ``u_port1``. The
-same pessimism at FF asks for hold buffers on the west inputs, and those are
-slower at SS. ``stor_tvalid`` has about 5 ps between its 550 ps budget and
-the block's pin (setup arc 75.5 ps at SS). In the NIC the host and storage
-neighbours' registers hang on the same tree as the block, and a flat timing
-of those paths gives the shared trunk its credit.
+Five ends missed setup at SS before the change, all west inputs, and none
+does now. The worst setup at SS is still on ``p1_stor_tvalid``, now with no
+hold buffer on it:
+
+.. code-block:: text
+
+    0.0    0.0   clock core_clk (rise edge)
+  353.6  353.6   clock network delay (propagated)
+  809.4 1163.0 v input external delay
+    5.9 1168.9 v p1_stor_tvalid (in)
+    0.4 1169.3 v u_port1/stor_tvalid (peafowl_smbd)
+        1169.3   data arrival time
+
+ 1000.0 1000.0   clock core_clk (rise edge)
+  314.7 1314.7   clock network delay (propagated)
+  -30.0 1284.7   clock uncertainty
+    0.0 1284.7   clock reconvergence pessimism
+        1284.7 ^ u_port1/core_clk (peafowl_smbd)
+  -78.6 1206.1   library setup time
+        1206.1   data required time
+         36.8   slack (MET)
+
+Hold cells on the copies' input nets, counted back from each block pin
+through the buffers that drive it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy and edge
+     - before
+     - after
+   * - ``u_port0``, west
+     - 685
+     - 471
+   * - ``u_port1``, west
+     - 1,088
+     - 448
+   * - ``u_port0``, AHB-Lite
+     - 100
+     - 203
+   * - ``u_port1``, AHB-Lite
+     - 297
+     - 62
+   * - both, scan
+     - 52
+     - 95
+
+The rest of the 2,393 hold buffers are on the notch paths between stand-ins.
+The repair keeps some slack in hand on ends that meet hold narrowly, so most
+of these are padding: at FF the west input ``p0_stor_tdata[238]`` has
+67.1 ps of hold slack with one hold buffer of 31.7 ps, and
+``p0_ahb_hwdata[3]`` 149.3 ps with four of 109.6 ps together.
 
 Not done
 --------
@@ -230,4 +336,5 @@ Not done
   router's markers are the DRC figure.
 - The router's post-route steps beyond repair and incremental routing, and
   antenna checks, were not run.
-- The SS setup miss above was left as it is.
+- The hold padding of the repair was not reduced; the settings of the
+  trial's repair are as they were.

@@ -1,6 +1,6 @@
 # timing of the trial top level with the blocks as timing models and flat, compared path by path
 CORRELATION := build/correlation
-CORRELATION_VIEWS ?= build/$(DESIGN)_eco/views
+CORRELATION_VIEWS ?= build/$(DESIGN)_metal/views
 CORRELATION_TOP ?= build/trial/final
 CORRELATION_CORNERS := SS TT FF
 CORRELATION_THREADS ?= 2

@@ -1,7 +1,7 @@
 set_thread_count $::env(THREADS)
 source $::env(TRIAL_DIR)/libraries.tcl
 read_db $::env(START_DB)
-read_sdc $::env(TRIAL_SDC)
+read_trial_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -17,8 +17,8 @@ clock_tree_synthesis -clk_nets $roots -root_buf $::env(CTS_ROOT_BUFFER) -buf_lis
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   {*}$::env(CTS_ARGS)
 set ::clock_tree_built 1
-read_sdc $::env(TRIAL_SDC)
 estimate_parasitics -placement
+read_trial_sdc
 source $::env(TRIAL_DIR)/clock_offset.tcl
 report_copy_clocks SS
 
@@ -52,6 +52,9 @@ foreach copy {0 1} {
 report_copy_clocks SS
 report_copy_clocks FF
 report_clock_skew -digits 1 > $::env(STAGE_DIR)/skew_before_repair.rpt
+
+# the port budgets count from the buffer that now drives each copy's clock pin
+read_trial_sdc
 
 # repair: limits, setup, then hold with a margin at both corners
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)

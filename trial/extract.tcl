@@ -1,15 +1,16 @@
 set_thread_count $::env(THREADS)
 source $::env(TRIAL_DIR)/libraries.tcl
 read_db $::env(START_DB)
-set ::trial_corner $::env(CORNER)
-set ::clock_tree_built 1
-read_sdc $::env(TRIAL_SDC)
 
 # the kit has one set of extraction rules, so the corners differ in cell delays alone
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(EXTRACT_ARGS)
 set spef $::env(STAGE_DIR)/peafowl_nic_trial_$::env(CORNER).spef
 write_spef $spef
 read_spef $spef
+
+# the port budgets and the reset bound read clock arrivals and slews, so they follow the parasitics
+set ::clock_tree_built 1
+read_trial_sdc
 
 source $::env(TRIAL_DIR)/clock_offset.tcl
 report_copy_clocks $::env(CORNER)

@@ -3,7 +3,7 @@ set ::env(CORNER) SS
 source $::env(TRIAL_DIR)/libraries.tcl
 read_verilog $::env(NETLIST)
 link_design peafowl_nic_trial
-read_sdc $::env(TRIAL_SDC)
+read_trial_sdc
 source $::env(TRIAL_DIR)/die.tcl
 source $::env(TRIAL_DIR)/pins.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -1,7 +1,7 @@
 set_thread_count $::env(THREADS)
 source $::env(TRIAL_DIR)/libraries.tcl
 read_db $::env(START_DB)
-read_sdc $::env(TRIAL_SDC)
+read_trial_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

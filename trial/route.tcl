@@ -2,7 +2,7 @@ set_thread_count $::env(THREADS)
 source $::env(TRIAL_DIR)/libraries.tcl
 read_db $::env(START_DB)
 set ::clock_tree_built 1
-read_sdc $::env(TRIAL_SDC)
+read_trial_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -15,6 +15,7 @@ foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 global_route -verbose -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
   -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
 estimate_parasitics -global_routing
+read_trial_sdc
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
@@ -57,6 +58,7 @@ set dbu [$block getDbUnitsPerMicron]
 set buffer_delay 27.0
 for {set round 0} {$round < 4} {incr round} {
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(EXTRACT_ARGS)
+  read_trial_sdc
   report_copy_clocks SS
   set gaps {}
   foreach copy {0 1} {
@@ -88,8 +90,10 @@ for {set round 0} {$round < 4} {incr round} {
     }
     puts "route: round $round, $count delay buffers for u_port$copy"
   }
-  # the west ports' window between setup and hold is some 60 ps at SS, so hold is repaired here
-  # without a margin, after setup
+  # a buffer ahead of a copy's clock pin is the new reference of its port budgets
+  read_trial_sdc
+  # the narrowest west input has about 100 ps between its setup and hold checks at SS, so hold is
+  # repaired here without a margin, after setup
   repair_timing -setup
   unset_dont_use $::env(HOLD_CELLS)
   repair_timing -hold
