@@ -197,7 +197,7 @@ layout of run 16 (``make final`` at commit 7e62ced); the late change's set
 differs in the GDS (148,890,332 bytes), the netlist (10,393,843), the models
 (within 0.1%) and the parasitics (119,331,175 to 119,331,266). The size of
 ``peafowl_smbd_top.sdc`` is that of the late change's set from ``make
-eco-views`` in the worktree at 9888aa4 with these changes, which added the
+eco-views`` in commit 9888aa4 with the trial and view scripts of commit 586185c, which added the
 bound on ``core_rst_n``. Three runs of the views on an earlier layout wrote
 every view with the same SHA-256.
 
@@ -304,7 +304,7 @@ block's reset path and the recovery time do, so the views write a table of
 it for each corner (``reports/reset_budget_*.txt``, from the block's netlist
 and parasitics with the functional constraints), and the file interpolates
 it at the slew that the top's timing gives the pin. The late change's set
-from ``make eco-views`` in the worktree at 9888aa4 with these changes holds:
+from ``make eco-views`` in commit 9888aa4 with the trial and view scripts of commit 586185c holds:
 
 .. list-table::
    :header-rows: 1

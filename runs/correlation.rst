@@ -25,12 +25,12 @@ Inputs
    * - input
      - version
    * - trial top level
-     - the trial routed by ``make trial`` in the worktree at 9888aa4 with
-       these changes, in ``build/trial/final`` (netlist SHA-256
+     - the trial routed by ``make trial`` at commit 9888aa4 with the trial
+       and view scripts of commit 586185c, in ``build/trial/final`` (netlist SHA-256
        ``2d9ab0c2…``, top SPEF ``9844ee75…`` at SS and ``77b56961…`` at TT
        and FF)
    * - views
-     - ``make eco-views`` in the same worktree,
+     - ``make eco-views`` in the same tree,
        ``build/peafowl_smbd_eco/views``
    * - models (manifest SHA-256)
      - SS ``50dc36ea…``, TT ``00bc87fb…``, FF ``9e7b5034…``, byte for byte
@@ -432,6 +432,29 @@ once.
    * - ``make correlation-bad``
      - 12 s
      -
+
+On release 1.2's views
+----------------------
+
+``make correlation`` on the trial routed from the metal-only change's views
+of release 1.2 (runs/trial.rst, On release 1.2's views) compared the same
+2,154 setup and 2,152 hold boundary paths at each corner and found every one
+within the bar:
+
+.. code-block:: text
+
+   SS: worst optimism +4.4 ps, hold u_port0/smb_req_data[11] from p0_smb_req_data[11]
+   SS: worst pessimism -19.8 ps, hold u_port0/xport_hdr_data[32] from p0_launch_32/QN
+   TT: worst optimism +4.4 ps, hold u_port1/smb_req_data[11] from p1_smb_req_data[11]
+   TT: worst pessimism -13.9 ps, hold u_port0/xport_hdr_data[32] from p0_launch_32/QN
+   FF: worst optimism +3.9 ps, hold u_port1/smb_req_data[11] from p1_smb_req_data[11]
+   FF: worst pessimism -10.4 ps, hold u_port0/xport_hdr_data[32] from p0_launch_32/QN
+   correlate: every boundary path within +5 and -20 ps
+
+The worst optimism has moved from ``smb_req_data[76]`` to
+``smb_req_data[11]``, another west input whose net runs on inside the block
+past its pin; it stays 0.6 ps inside the bar, and no buffer was added at
+those pins.
 
 Not checked
 -----------

@@ -118,3 +118,58 @@ layout against the patched RTL: equivalence, flow gates in both modes, the
 scan shift through all 16 chains, the four-state check, the SLVT share (3.3%
 of the final cells) and port skew (15.1 ps at SS). ``runs/eco_routed.png`` is
 the changed layout, drawn as the block's.
+
+Re-applied to release 1.2's base
+--------------------------------
+
+``make eco`` re-applied the same patches to the base with the spare array
+(runs/spare_array.rst), with the ECO stage's late mode held to the cluster
+beside the credit check (``spare_cc_*``). The edit list of 434 cells came out
+as before, and the stage took the same share of spares:
+
+.. code-block:: text
+
+   eco: 36 cells on spares, 432 cells added, 77 cells swept (76 listed dead, 0 of them still driving)
+   pass  share of changed instances: 1.40% against 2%
+
+No cell of the array was taken or moved, so every group stays free on the
+late change's layout, which the metal-only change starts from. The floorplan
+check on that layout (``make check-eco-final``) counts free groups only:
+
+.. code-block:: text
+
+   pass  spare free: 1329 of 1329 spares with open outputs; 0 named as used by the change
+   pass  spare reach: worst 22.17 um at (251.40, 41.17) to the nearest of 108 free groups of 108, at most 23.49
+   pass  spare flop reach: worst 37.77 um at (2.19, 227.75) to the nearest of 45 free groups with core_clk flops, at most 39.15
+   pass  spare hclk reach: worst 24.33 um from u_ahb_regs.cmd_conn\[8\]$_SDFFE_PP0P_ to the nearest of 12 free groups with hclk flops, at most 39.15
+
+The closing run (``signoff run signoff/peafowl_smbd_eco.toml -j 8
+--record``) gave ``SIGNOFF PASS peafowl_smbd_eco: 30 passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - on release 1.1's base
+     - on release 1.2's base
+   * - setup, func SS
+     - +31.2 ps
+     - +38.9 ps
+   * - hold, worst (FF)
+     - +14.4 ps
+     - +12.7 ps
+   * - placed instances changed (sign-off's frozen figures)
+     - 1,044 added, 93 removed, 17 resized, 9 moved: 1.58%
+     - 905 added, 94 removed, 15 resized, 11 moved: 1.39%
+   * - nets rerouted (sign-off)
+     - 1,711
+     - 1,536
+   * - static IR drop
+     - 1.37%
+     - 1.17%
+   * - power (workload)
+     - 76.9 mW
+     - 77.4 mW
+   * - grant latency (bench)
+     - 11 cycles
+     - 11 cycles

@@ -22,17 +22,35 @@ peafowl_smbd_eco,bench_grant_latency_cycles,11
 peafowl_smbd_eco,bench_pull_gbps,78.7
 peafowl_smbd_eco,bench_push_gbps,239.8
 peafowl_smbd_eco,bench_window_cycles,30137
-peafowl_smbd_eco,cell_area_um2,11825.8
+peafowl_smbd_eco,cell_area_um2,11864.9
 peafowl_smbd_eco,core_area_um2,77009.3
 peafowl_smbd_eco,die_area_um2,79477
-peafowl_smbd_eco,eco_changed_pct,1.57913
+peafowl_smbd_eco,eco_changed_pct,1.39454
 peafowl_smbd_eco,excepted_endpoints,472
 peafowl_smbd_eco,exceptions,10
-peafowl_smbd_eco,hold_slack_ns,0.014359
+peafowl_smbd_eco,hold_slack_ns,0.012744
 peafowl_smbd_eco,max_delays_ns,1
 peafowl_smbd_eco,period_ns,1
-peafowl_smbd_eco,power_mw,76.9335
-peafowl_smbd_eco,setup_slack_ns,0.031242
+peafowl_smbd_eco,power_mw,77.3504
+peafowl_smbd_eco,setup_slack_ns,0.038916
 peafowl_smbd_eco,synth_cells,52567
 peafowl_smbd_eco,timed_endpoints,80082
-peafowl_smbd_eco,wire_length_um,835180
+peafowl_smbd_eco,wire_length_um,823324
+peafowl_smbd_metal,bench_cycles,41841
+peafowl_smbd_metal,bench_grant_latency_cycles,11
+peafowl_smbd_metal,bench_pull_gbps,78.7
+peafowl_smbd_metal,bench_push_gbps,239.8
+peafowl_smbd_metal,bench_window_cycles,30137
+peafowl_smbd_metal,cell_area_um2,11864.9
+peafowl_smbd_metal,core_area_um2,77009.3
+peafowl_smbd_metal,die_area_um2,79477
+peafowl_smbd_metal,excepted_endpoints,474
+peafowl_smbd_metal,exceptions,10
+peafowl_smbd_metal,hold_slack_ns,0.012744
+peafowl_smbd_metal,max_delays_ns,1
+peafowl_smbd_metal,period_ns,1
+peafowl_smbd_metal,power_mw,77.3512
+peafowl_smbd_metal,setup_slack_ns,0.038733
+peafowl_smbd_metal,synth_cells,52427
+peafowl_smbd_metal,timed_endpoints,80084
+peafowl_smbd_metal,wire_length_um,824373

@@ -11,12 +11,12 @@ top's ``core_clk``. The west- and south-edge ports of both copies go to
 top-level pins (``p0_*``, ``p1_*``), constrained by ``trial/trial.sdc`` with
 the block's own budgets, counted from the top's clock at the latency that the
 NIC gives the neighbours on those ports (Port budgets, below). The figures
-below are from ``make trial`` in the worktree at 9888aa4 with these changes,
+below are from ``make trial`` in commit 9888aa4 with the trial and view scripts of commit 586185c,
 on 4 threads in under a minute, on the late change's views as ``make
 eco-views`` writes them there: abstract, pin table and models byte for byte
 those of release 1.1, and ``peafowl_smbd_top.sdc`` with the bound on
 ``core_rst_n`` (runs/correlation.rst). The before case is ``make trial`` on
-the unchanged worktree at 9888aa4, on release 1.1's views with their own
+commit 9888aa4 as it stood, on release 1.1's views with their own
 ``peafowl_smbd_top.sdc``, which repeated the figures of the routing at commit
 5730ef5 exactly. The first routing, on
 release 1.0's views, differed in the top's timing only (worst SS setup
@@ -328,6 +328,39 @@ The repair keeps some slack in hand on ends that meet hold narrowly, so most
 of these are padding: at FF the west input ``p0_stor_tdata[238]`` has
 67.1 ps of hold slack with one hold buffer of 31.7 ps, and
 ``p0_ahb_hwdata[3]`` 149.3 ps with four of 109.6 ps together.
+
+On release 1.2's views
+----------------------
+
+``make trial`` and ``make correlation`` were run again on the metal-only
+change's views of release 1.2 (``make metal-views``, from the layout of
+runs/metal.rst, commit 586185c's scripts), the set that the integration notes
+tell the transport team to take. The top routed with no overflow and met
+setup and hold at every corner, each timed in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - worst setup (ps)
+     - TNS (ps)
+     - worst hold (ps)
+   * - SS
+     - +15.0
+     - 0
+     - +34.6
+   * - TT
+     - +136.9
+     - 0
+     - +26.2
+   * - FF
+     - +190.5
+     - 0
+     - +16.5
+
+The top holds 2,743 hold buffers. Its worst SS setup is 21.8 ps below the
+run on release 1.1's views; the copies' abstracts and pin tables are the
+same, and the paths were not compared one by one.
 
 Not done
 --------
