@@ -69,6 +69,26 @@ input:
      - under 2% of the signed-off placed instances (fill and taps left out)
        are added, removed, resized or moved
      - ``make eco-share-case``
+   * - ``make metal-share`` (``scripts/eco_share.py``)
+     - late change's and metal-only change's DEFs
+     - no placed instance, fill and taps included, is added, removed,
+       resized or moved
+     - ``make eco-share-case`` (the same script)
+   * - ``make check-final``, ``make check-eco-final``
+       (``scripts/check_floorplan.py``)
+     - routed DEF of the base or of the late change
+     - the spare array's rules, the clock rule of its flops, and the reach
+       of its free groups (doc/floorplan.rst, Checks)
+     - ``make check-cases`` (the bad layout as routed), ``make
+       check-spare-case`` (one group taken out of the placed block)
+   * - metal-only mode of the ECO stage (``scripts/eco_cones.py``,
+       ``flow/eco.tcl``)
+     - the change's netlists and the late change's layout
+     - the cone maps onto free spares of its kinds within
+       ``ECO_SPARE_REACH``, else it stops and reports
+     - ``make metal-stop-case`` (a cone with a flop kind the array lacks and
+       more gates than are free), ``make metal-reach-case`` (the change's own
+       edit list with a reach of 0)
 
 The trial top level has three checks of its own, run by ``make trial`` and
 ``make correlation`` on the routed trial:
@@ -97,8 +117,9 @@ The trial top level has three checks of its own, run by ``make trial`` and
        50 ps faster, in CI)
 
 ``make signoff`` runs the six checks and the floorplan check on the final
-layout after its sign-off, and the six again on the late change's layout
-(against its patched RTL) after that one's.
+layout after its sign-off, the six and the spare check again on the late
+change's layout (against its patched RTL) after that one's, and the six on
+the metal-only change's layout after its own.
 
 ``make -k checks`` runs all six on the design, and ``make checks-cases`` runs
 the six bad inputs. A case passes only when its check exits with a miss and
