@@ -197,11 +197,83 @@ cell area without taps.
      - 0
      - 0 markers
      - 1,114 stand-ins, 3,517 hold buffers, 2 copies
+   * - the same trial with the budgets counted from the top's clock and the
+       reset bound in the views, release 1.1's views (`trial top level
+       <trial.rst>`_)
+     - detailed route and extraction of the top
+     - +36.8 (SS, extracted)
+     - 0
+     - +14.4 (FF, extracted)
+     - 0
+     - 0 markers
+     - 1,114 stand-ins, 2,393 hold buffers, 2 copies
+   * - release 1.2 base, spare array at a pitch of 30.24 um, M5 and then M3
+       reserves lowered (`spare array <spare_array.rst>`_, three runs)
+     - global route, one edge a track over in the first two
+     - +56.5 (sign-off of the third)
+     - 0
+     - +9.1 (sign-off)
+     - 1 track, 1 track, 0
+     - one crossing item failed at sign-off
+     - 
+   * - array at 31.32 um, slivers blocked, reserves and placement tried
+       (`spare array <spare_array.rst>`_, four runs)
+     - global route, one staging-channel edge a track over each time
+     - 
+     - 
+     - 
+     - 1 track
+     - 
+     - 
+   * - routability-driven placement, M4 reserve 0.25 (`spare array
+       <spare_array.rst>`_)
+     - GDS
+     - +36.5
+     - 0
+     - +14.0
+     - 0
+     - 1,114 notch markers only
+     - 
+   * - release 1.2 base, whole sign-off, ``make final`` at commit 6f8251a
+       (`spare array <spare_array.rst>`_)
+     - GDS, SIGNOFF PASS
+     - +41.0 (sign-off)
+     - 0
+     - +13.6 (sign-off)
+     - 0
+     - 0 markers, DRC 0, LVS clean
+     - 11,788 cells, 21,438 macros
+   * - late change re-applied to the release 1.2 base (`late change <eco.rst>`_)
+     - GDS, SIGNOFF PASS
+     - +38.9 (sign-off)
+     - 0
+     - +12.7 (sign-off, FF)
+     - incremental route
+     - 0 markers, DRC 0, LVS clean
+     - 11,865 cells, 21,438 macros
+   * - metal-only change on the late change's layout (`metal-only change
+       <metal.rst>`_)
+     - GDS, SIGNOFF PASS
+     - +38.7 (sign-off)
+     - 0
+     - +12.7 (sign-off, FF)
+     - incremental route, 0 cells changed
+     - 0 markers, DRC 0, LVS clean
+     - 11,865 cells, 21,438 macros
+   * - trial top level on the metal-only change's views (`trial top level
+       <trial.rst>`_, `correlation <correlation.rst>`_)
+     - detailed route and extraction of the top
+     - +15.0 (SS, extracted)
+     - 0
+     - +16.5 (FF, extracted)
+     - 0
+     - 0 markers
+     - 1,114 stand-ins, 2,743 hold buffers, 2 copies
 
 Cell area counts standard cells, taps and end caps. The stand-in netlist is a
 scratch design with the real ports and macros and generated logic, used only
 while the units were being written. It is not kept in the repository.
 
-``signoff.csv`` holds the main figures of the closing runs of the block and of
-its late change, written by the sign-off command's ``--record`` option; its
+``signoff.csv`` holds the main figures of the closing runs of the block, of
+its late change and of the metal-only change, written by the sign-off command's ``--record`` option; its
 later runs are held to them.

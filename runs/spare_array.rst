@@ -36,17 +36,51 @@ At a pitch of 27.54 um the array came to 1,745 cells and at 29.16 um to
 Routing
 -------
 
-With the array, four runs in a row ended their last global route with one
-gcell edge one track over its adjusted capacity, each with free tracks, all
-in the staging channel between the two columns of push banks: on M5 at
-(75.2, 89.5) um, on M3 at (80.4, 99.2) um, and on M2 and then M4 at
-(77.5, 144.8) um. The route stage refuses detailed routing with any
-overflow. Cutting the adjustment of the layer that overflowed only moved the
-edge to another layer, which showed that the channel as a whole was full.
-Placement now spreads cells for routability in both global placements, and
-M4, the fullest layer (31% used), keeps 0.25 of its tracks back instead of
-0.3. The other layers are as in release 1.1. That run left no overflow, and
-its routed DEF was the same at 4 and at 8 threads.
+The route stage refuses detailed routing while the last global route leaves
+any overflow. With the array, that route left one gcell edge one track over
+its adjusted capacity, with free tracks, in the staging channel between the
+two columns of push banks, run after run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - array pitch
+     - placement and layer reserves
+     - last global route
+   * - 30.24 um
+     - as release 1.1
+     - M5 at (75.2, 89.5) um one track over
+   * - 30.24 um
+     - M5 0.15
+     - M3 at (80.4, 99.2) um one track over
+   * - 30.24 um
+     - M5 0.15, M3 0.1
+     - no overflow; the first sign-off's layout
+   * - 31.32 um, slivers blocked
+     - M5 0.15, M3 0.1
+     - M2 at (77.5, 144.8) um one track over
+   * - 31.32 um
+     - M2 0.35, M3 0.1, M5 0.15
+     - the same edge
+   * - 31.32 um
+     - routability-driven placement, reserves of release 1.1, and again
+       with M3 0.1 and M5 0.15
+     - the same edge, on M4 and on M2
+   * - 31.32 um
+     - routability-driven placement, M4 0.25, the rest as release 1.1
+     - no overflow
+   * - 31.32 um
+     - routability-driven placement, M2 0.35, M3 0.1, M4 0.25, M5 0.15
+     - no overflow
+
+Cutting the reserve of the layer that overflowed only moved the edge to
+another layer, and at the new pitch one edge stayed over whatever the
+reserves, which showed that the channel as a whole was full there. Placement
+now spreads cells for routability in both global placements, and M4, the
+fullest layer (31% used), keeps 0.25 of its tracks back instead of 0.3. The
+other layers are as in release 1.1. Its routed DEF was the same at 4 and at
+8 threads, and ``make final`` made it again byte for byte after a later
+rebuild.
 
 Sign-off
 --------
