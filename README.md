@@ -11,38 +11,38 @@ transport engine.
 
 ![routed block](runs/routed.png)
 
-The picture is the routed layout of run 16, drawn by `scripts/picture.py` with
-the supply and signal wires left out: the macros by instance name, the cells
-coloured by unit, and the pins by edge. `runs/eco_routed.png` is the late
-change's layout, and `runs/trial_routed.png` the trial top level with two
-copies of the block (below).
+The picture is the routed layout of release 1.2's base, drawn by
+`scripts/picture.py` with the supply and signal wires left out: the macros by
+instance name, the cells coloured by unit, the pins by edge, and each spare
+cell as a square, black while free and red once a change has joined it.
+`runs/eco_routed.png` is the late change's layout, `runs/metal_routed.png`
+the metal-only change's, and `runs/trial_routed.png` the trial top level with
+two copies of the block (below).
 
-**Status: release 1.1, signed off.** Both databases are signed off: the block
-(`signoff/peafowl_smbd.toml`) on the layout that `make final` builds from
-commit 7e62ced (run 16), and the late change of the credit rule
-(`signoff/peafowl_smbd_eco.toml`) on the layout that `make eco` makes from
-it with the patches of `eco/`. Each closing run (`signoff run ... -j 8
---record`) gave SIGNOFF PASS, and the project's own checks passed on each
-layout (`runs/closure.rst`, `runs/eco.rst`).
+**Status: release 1.2, three databases signed off in closing runs; the
+release check is recorded below.** Release 1.2 gives the base a spare-cell
+array of 108 groups and 1,329 cells over the whole core (doc/floorplan.rst,
+Spare cells), re-applies the late change of the credit rule to it, and then
+makes a metal-only change on the late change's routed layout: STATUS[2]
+reports an OPEN that the credit unit refused (doc/interface.rst, Registers).
+That change took 30 spare gates and a spare `hclk` flip-flop and changed no
+cell, fill or tap (runs/metal.rst). Each database gave SIGNOFF PASS in its
+closing run (`signoff run ... -j 8 --record`): the base on the layout that
+`make final` builds from commit 6f8251a (runs/spare_array.rst), the late
+change on the layout that `make eco` makes from it (runs/eco.rst), and the
+metal-only change, under `signoff/peafowl_smbd_metal.toml` with `base_layers`
+and `clock_tree` frozen, on the layout that `make metal` makes from the late
+change's (runs/metal.rst). The project's own checks passed on all three
+layouts, 0 failed each. The rebuilt views correlate with flat timing with no
+path beyond the bar, and the trial top level meets setup and hold at SS, TT
+and FF on the metal-only change's views, which are the set to take
+(doc/integration.rst, Hand-off views). Two builds of one commit now write the
+same GDS byte for byte (runs/gds_repeat.rst).
 
-Release 1.1 changes only the hand-off views, after the trial top level
-(below) found three faults in release 1.0's: the abstract's M9 obstruction,
-the models' clock-to-output arcs read without derates, and an untreated scan path into
-an `hclk` register. The release check was `make signoff
-SIGNOFF_FLAGS=--release`, run once as one command on a fresh clone of commit
-1e01931 with an empty `build/`: it rebuilt every stage (the same final DEF
-as run 16), wrote both sets of views, and both configurations' release runs
-gave SIGNOFF PASS (block 30 passed, late change 31 passed), with
-every figure within 2% of `runs/signoff.csv` and the own checks 0 failed on
-both layouts (`runs/release.rst`). Release 1.1 is the commit that carries
-this README; since commit 1e01931 only documents have changed. CI passed on
-a fresh clone of commit ff6a5af with an empty HOME (17 steps passed,
-0 failed, 21 minutes beside a sign-off run). Release 1.0 (commit b99d84a)
-was checked the same way with `make signoff`: 61 minutes, both sign-offs
-SIGNOFF PASS, every figure equal to the table below.
-The RTL was frozen at commit ad486e4; its one change since, a clock gate in
-front of each SRAM macro's clock pin (commit ef265fa), was made for the IR
-drop.
+Release check: `make signoff SIGNOFF_FLAGS=--release`, one command on a fresh
+clone of commit 4c92c0d with an empty `build/`, started at 17:12 on
+2026-12-22; its result is given in runs/release.rst once it ends. Later
+commits change only documents.
 
 ## Targets
 
@@ -50,34 +50,46 @@ Figures are from the closing runs. Timing through the SRAMs rests on their
 typical-only Liberty views with a 10% derate, and power and IR drop on their
 Liberty power plus 3 mW each, so those figures are estimates.
 
-| target | limit | block (run 16) | late change |
-|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, func | 0 ps | +26.7 ps | +31.2 ps |
-| setup, shift at 5.0 ns | 0 ps | +846.8 ps | +846.8 ps |
-| hold, SS, TT and FF, both modes | 0 ps | +13.3 ps (FF) | +14.4 ps (FF) |
-| uncertainty, port budgets, derates | as specified | sdc, constrained, exceptions pass | pass |
-| clock slew at typical | 60 ps | 32.3 ps | 32.3 ps |
-| port-register skew from the mean, func (doc/plan.rst, Clocks and modes) | 50 ps `core_clk`, 100 ps `hclk` | 13.4 ps, 1.8 ps | 13.7 ps, 1.8 ps |
-| static IR drop per rail, 3 mW per SRAM | 2% | 1.34% VDD, 1.37% VSS | 1.34% VDD, 1.37% VSS |
-| power on the sustained workload | none | 76.8 mW, 55.0 mW in the macros | 76.9 mW |
-| outline (die area as sign-off reads it) | 79,477 um2 | 79,477 um2 | 79,477 um2, outline, pins and pin order frozen |
-| SLVT share of cells | 32% | 2.3% (final DEF) | 3.3% (final DEF) |
-| scan chains | 16, balanced | 16 chains of 1,128 to 1,129 flops | the same chains |
-| starting utilization over the L | 53% | 52.8% | not changed |
-| signal layers | M1 to M7 | routing check passes | passes |
-| global-route overflow before detailed routing | 0 | 0 | incremental route, 0 router markers |
-| DRC, LVS, router | no marker | 0, clean, 0 | 0, clean, 0 |
-| READ payload on `xport_push_*` | 200 Gb/s | 239.8 Gb/s | 239.8 Gb/s |
-| grant to first work request | 12 cycles | 11 cycles | 11 cycles |
-| bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12; 99.6% lines, 99.0% branches; 28 and 18 | 12 of 12; 99.6%, 99.0%; 28 and 18 |
-| size (synthesized cells) | about 50,000 (ceiling 100,000) | 52,365 | 52,567 |
-| placed instances changed by the late change | under 2% | | 1.58% (1,044 added, 93 removed, 17 resized, 9 moved) |
+| target | limit | base | late change | metal-only change |
+|---|---|---|---|---|
+| setup, SS 0.63 V 100 C, 5% OCV, func | 0 ps | +41.0 ps | +38.9 ps | +38.7 ps |
+| setup, shift at 5.0 ns | 0 ps | +892.1 ps | +861.9 ps | +860.6 ps |
+| hold, SS, TT and FF, both modes | 0 ps | +13.6 ps (FF) | +12.7 ps (FF) | +12.7 ps (FF) |
+| uncertainty, port budgets, derates | as specified | sdc, constrained, exceptions pass | pass | pass |
+| clock slew at typical | 60 ps | 24.2 ps | 24.2 ps | 24.2 ps |
+| port-register skew from the mean, func SS (doc/plan.rst, Clocks and modes) | 50 ps `core_clk`, 100 ps `hclk` | 28.9 ps, 2.4 ps | 28.8 ps, 2.6 ps | 28.8 ps, 2.6 ps |
+| static IR drop per rail, 3 mW per SRAM | 2% | 0.97% VDD, 1.17% VSS | 1.01% VDD, 1.17% VSS | 1.01% VDD, 1.17% VSS |
+| power on the sustained workload | none | 77.3 mW, 55.0 mW in the macros | 77.35 mW | 77.35 mW |
+| outline (die area as sign-off reads it) | 79,477 um2 | 79,477 um2 | 79,477 um2, outline, pins and pin order frozen | the same, with base layers and clock tree frozen too |
+| SLVT share of cells | 32% | 2.4% (final DEF) | 3.3% (final DEF) | 3.3% (final DEF) |
+| scan chains | 16, balanced | 16 chains of 1,128 to 1,129 flops | the same chains | the same chains |
+| starting utilization over the L | 53% | 52.8% | not changed | not changed |
+| spare array | 1.5% to 2% of the placed cells, every region within reach | 1,329 cells (1.83%), reach 22.17 um of 23.49, flops 37.77 of 39.15 | every group free, the same reach | 30 gates and 1 flip-flop used (below) |
+| signal layers | M1 to M7 | routing check passes | passes | passes |
+| global-route overflow before detailed routing | 0 | 0 | incremental route | incremental route |
+| DRC, LVS, router | no marker | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| READ payload on `xport_push_*` | 200 Gb/s | 239.8 Gb/s | 239.8 Gb/s | 239.8 Gb/s |
+| grant to first work request | 12 cycles | 11 cycles | 11 cycles | 11 cycles |
+| bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12; 99.6% lines, 99.0% branches; 28 and 18 | 12 of 12; 99.6%, 99.0%; 28 and 18 | 12 of 12 (with the refused-OPEN case); 99.6%; 28 and 18 |
+| size (synthesized cells) | about 50,000 (ceiling 100,000) | 52,365 | 52,567 | 52,427 |
+| placed instances changed | under 2% (late change); none (metal-only) | | 1.39% (905 added, 94 removed, 15 resized, 11 moved) | 0 added, removed, resized or moved; 104 nets rerouted |
 
-Every figure in the block's column is from the block's closing run and every
-one in the late change's from its own, except the SLVT share, scan chains and
-utilization, which come from `make checks check` on the same layouts, and the
-payload and grant figures, which come from the bench's workload and
-grant_latency runs inside those sign-off runs.
+Every figure is from the closing sign-off run of its column, except the SLVT
+share, scan chains, utilization and the spare array, which come from the own
+checks (`make checks check check-final`, `make check-eco-final`) on the same
+layouts, and the payload and grant figures, which come from the bench's
+workload and grant_latency runs inside those sign-off runs.
+
+The metal-only change took these spares, each the nearest free one of its
+kind: in group 018 two NAND2, two NOR2, two INV, an OAI21 and the `hclk`
+flip-flop `spare_g018_dffh_1` (its clock pin left on `clknet_leaf_19_hclk`);
+in group 030 two INV, two NOR2, a NAND2, an AO22 and an OAI21; in group 107
+two INV, a NAND2 and a NOR2; in group 106 a NAND2, an OAI21, an INV and a
+NOR2; in group 023 an INV and two NAND2; in group 004 a NAND2 and a NOR2; a NAND2
+in group 035, a NOR2 in group 052, and one NOR2 of the cluster beside the
+credit check. Free afterwards: group 004 13 of 15, 018 7 of 15, 023 8 of
+11, 030 8 of 15, 035 10 of 11, 052 8 of 9, 106 7 of 11, 107 7 of 11, the
+cluster 9 of 29; the other 99 groups are untouched.
 
 At 16 read slots, the bottom of the read-slot range (`runs/read_slots.rst`),
 the WRITE side moves 78.7 Gb/s in the workload run (`pull_gbps`), about half
@@ -104,26 +116,31 @@ left, each with its reason:
 - The grant budget of 12 cycles has no margin when headers arrive back to
   back: a probe with 3, 5 and 7 headers ahead reached exactly 12 cycles; the
   bench checks the case of 4 ahead.
-- The ECO stage's branches for new registers, output ports, tie cells and
-  removed registers have not been exercised, because the credit-rule change
-  needs none of them.
+- A gate taken from the nearest spare group costs up to 76.8 ps at SS, more
+  than the worst setup slack of the credit unit (36.9 ps), the push path,
+  the descriptor unit and request ingress, so a metal-only change on their
+  tightest paths needs a spare flip-flop to re-time, which adds a cycle
+  (doc/floorplan.rst, Spare cells). Spare flip-flops are off the scan chains,
+  so a change that uses one adds an untested register.
+- The metal-only mode has not mapped a constant (a group's tie cells) or a
+  new `core_clk` register, nor retried a router failure (DRT-1231), because
+  this change needed none of them. The late mode's branches for output
+  ports, tie cells and removed registers are still unexercised.
+- The refused-OPEN bench does not drive a core reset cycle by cycle after the
+  core has answered a CONN_CMD (design review M4), and cannot tell a
+  refusal seen in entry bit 66 alone from one in bit 65, because the RTL
+  never sets 66 without 65.
 - The timing models rest on typical-only SRAM views, and the three SPEF
-  files hold the same parasitics, because the kit has one set of extraction
-  rules. Against flat timing in the trial top level, seven paths are beyond
-  the bar (Trial top level, below): the models cannot carry the block's
-  `core_rst_n` bound, which ignores clock latency, and the views do not yet
-  carry the top's replacement bound; and some `core_clk` input tables of the
-  models read up to 20 ps pessimistic for a reason in the model writer that
-  was not found.
+  files hold nearly the same parasitics, because the kit has one set of
+  extraction rules. Some `core_clk` input tables of the models read up to
+  20 ps pessimistic for a reason in the model writer that was not found. The
+  worst optimism, 4.4 ps on the hold of `smb_req_data[11]`, is 0.6 ps inside
+  the bar; a buffer at such pins in the block's layout would end their nets
+  at the edge, and none was added.
 - A top built with OpenROAD's placer reads the block as its bounding box; it
   must cut the abstract's SIZE to the L's west part in its own copy and
   remove its rows under the rest of the L (doc/integration.rst, Layout and
   abstract). No GDS of a top was merged and no DRC deck or LVS was run on one.
-- Release 1.2 (spare-cell array and a metal-only change) is not done. A
-  first trial of the array script (`flow/spare_array.tcl`, not sourced by the
-  flow) placed 98 groups and 1,370 cells but left coverage holes of up to
-  43 um to any group and 99 um to a group with flops (runs/spare_array_trial.rst).
-  The base, the late change and the views are still those of release 1.1.
 - The sixteen SRAMs have no memory test: no BIST, no test access, and
   scan does not reach them. On the NIC they can be exercised only through
   the block's function (doc/integration.rst, Memory test), which gives no
@@ -139,59 +156,58 @@ left, each with its reason:
 
 ![trial top level](runs/trial_routed.png)
 
-`make trial` places and routes `peafowl_nic_trial`, two copies of the late
-change's views one above the other with a register on every notch port in
-each notch, and `make correlation` times it at SS, TT and FF with each copy
-as its timing model and flat (runs/trial.rst, runs/correlation.rst). The
-trial routes with no overflow and no router marker, every one of the 2,338
-block pins is reached, the top's M9 lies over every supply pin, and the
-stand-ins are clocked within 9 ps of each copy's pin arrival plus the block's
-mean port-register latency. The trial found three faults in release 1.0's
-views, fixed in release 1.1: the abstract closed M9 over the supply pins, the
-models' clock-to-output arcs hold no derate although the integration notes
-said the top must not derate them (every output path read 10 to 35 ps
-optimistic), and the left-out clock bounds let `scan_in[0]` be timed into an
-`hclk` scan input. The views now carry `peafowl_smbd_top.sdc` for the top.
-Of 2,154 setup and 2,152 hold boundary paths at each corner, seven are
-beyond the bar and listed with their causes in runs/correlation.rst: the
-setup of `core_rst_n` on both copies at each corner, where the model's
-recovery arc holds the block's clock latency that the block's reset bound
-ignores (164 to 267 ps optimistic; the integration notes give the top's own
-bound instead), and the FF hold of `u_port1/smb_req_data[76]`, 5.1 ps
-optimistic against 5 ps. Output paths agree within 2.5 ps.
-The top's own worst setup is -19.9 ps at SS, on a west input whose budget
-counts from a stand-in's clock pin without clock reconvergence credit.
+`make trial` places and routes `peafowl_nic_trial`, two copies of the
+metal-only change's views one above the other with a register on every notch
+port in each notch, and `make correlation` times it at SS, TT and FF with each
+copy as its timing model and flat (runs/trial.rst, runs/correlation.rst). The
+trial routes with no overflow and no router marker, every block pin is
+reached, and the top's M9 lies over every supply pin. Its west and south
+ports are now constrained as the NIC will clock their neighbours: each budget
+counts from the top's clock at the neighbours' latency, with half the early
+to late spread taken back because the timer gives a reference pin no
+reconvergence credit. The top meets setup and hold at every corner: +15.0 ps
+setup at SS, +136.9 ps at TT and +190.5 ps at FF, and hold +34.6, +26.2 and
++16.5 ps. The views' top fragment now bounds the top's own part of the path
+to each copy's `core_rst_n` by the budget that the block's reset path leaves
+at the pin's slew, so the model's recovery arc no longer reads 164 to 267 ps
+optimistic. Of 2,154 setup and 2,152 hold boundary paths at each corner, none
+is beyond the bar: the worst optimism is 4.4 ps (hold of `smb_req_data[11]`)
+and the worst pessimism 19.8 ps. The picture is the trial of release 1.1's
+views; the routing of release 1.2's was not drawn.
 
 ## Using it
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the flow's gates, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, the floorplan, X, SLVT and scan-shift checks, every own check on its bad input, and the late change's patches with its bench |
-| `make` | every stage to GDS, the floorplan check, the hand-off views, the late change and its views |
-| `make signoff` | the whole sign-off of the block and then of the late change, each followed by the project's own checks on its layout (`SIGNOFF_FLAGS=--release` for a release) |
-| `make views` | the hand-off views of the signed-off layout (`make eco-views` for the late change's) |
-| `make eco` | the late change on the signed-off database: patched sources, synthesis, cones, layout, share of changed instances |
-| `make checks` | the project's own checks beside sign-off |
-| `make trial` | the trial top level with two copies of the late change's views, placed and routed |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the flow's gates, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, the floorplan, X, SLVT and scan-shift checks, every own check on its bad input, the late change's and the metal-only change's patches with their benches, and the metal-only mode's stop case |
+| `make` | every stage to GDS, the floorplan check, the hand-off views, the late change, the metal-only change and their views |
+| `make signoff` | the whole sign-off of the base, then of the late change, then of the metal-only change, each followed by the project's own checks on its layout (`SIGNOFF_FLAGS=--release` for a release) |
+| `make views` | the hand-off views of the base (`make eco-views` for the late change's, `make metal-views` for the metal-only change's, the set to take) |
+| `make eco` | the late change on the signed-off base: patched sources, synthesis, cones, layout, share of changed instances |
+| `make metal` | the metal-only change on the late change's layout, mapped onto spares alone, and the check that no placed instance changed |
+| `make checks` | the project's own checks beside sign-off; `make check`, `make check-final` and `make check-eco-final` hold the floorplan and the spare array |
+| `make trial` | the trial top level with two copies of the metal-only change's views, placed and routed |
 | `make correlation` | the trial timed with the copies as timing models and flat, path by path against the bar |
 | `make model` | the Murphi models of the credit protocol (outside CI; needs the rumur package) |
 
-Sign-off is the machine's `signoff` command, configured in `signoff/`; it is
-a required tool. The synthesis, layout, simulation and equivalence tools, their
-versions, and which of them runs each step are listed in `tools/README.rst`.
-The late change also needs z3. Build results go to `build/`, which each stage
-redoes only when the content of its inputs changes.
+Sign-off is the machine's `signoff` command, configured in `signoff/` (the
+base, `_eco` for the late change and `_metal` for the metal-only change); it
+is a required tool. The synthesis, layout, simulation and equivalence tools,
+their versions, and which of them runs each step are listed in
+`tools/README.rst`. The late and metal-only changes also need z3. Build
+results go to `build/`, which each stage redoes only when the content of its
+inputs changes.
 
 ## Documents
 
 | document | contents |
 |---|---|
 | `doc/plan.rst` | the specification: operation, sizes, credit pipeline, clocks, floorplan |
-| `doc/interface.rst` | ports, formats, registers, credit rules (the late change among them), resets and contention outcomes |
+| `doc/interface.rst` | ports, formats, registers (the refused-OPEN report of the metal-only change among them), credit rules (the late change among them), resets and contention outcomes |
 | `doc/units.rst` | the contracts between the units |
-| `doc/floorplan.rst` | outline, macros, pins, power grid with its drop budget, and scan |
+| `doc/floorplan.rst` | outline, macros, pins, power grid with its drop budget, scan, and the spare-cell array with its pitch derivation and mix |
 | `doc/integration.rst` | what the transport engine, host and chip must provide, and the hand-off views |
-| `doc/design_review.rst` | the plan reviews and what covers each finding |
+| `doc/design_review.rst` | the plan reviews, the findings on release 1.2's plan and the review of the metal-only change, and what covers each finding |
 | `doc/models.rst` | the Murphi models and their findings |
 | `doc/verification.rst` | the testbench's runs, checks and results |
 | `doc/checks.rst` | the project's own checks beside sign-off |
