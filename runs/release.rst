@@ -232,3 +232,167 @@ The fresh build's final DEFs of the block and of the late change, and every
 view but the GDS, are byte for byte those of this checkout. The two GDS
 files of each set have the same size and differ in 2,312 bytes (block) and
 1,800 bytes (late change), which were not examined further.
+
+Release 1.2
+===========
+
+Release 1.2 gives the base a spare-cell array (runs/spare_array.rst),
+re-applies the late change to it (runs/eco.rst), and makes the metal-only
+change on the late change's layout (runs/metal.rst). It also carries the
+trial's new port budgets and the views' bound on ``core_rst_n``
+(runs/trial.rst, runs/correlation.rst) and a GDS stream without dates
+(runs/gds_repeat.rst).
+
+One command from an empty build folder
+--------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran once as one command on
+a fresh clone of commit 4c92c0d in a scratch folder, with an empty
+``build/``. It rebuilt every stage from synthesis, wrote the three sets of
+views, and ran the three configurations' release runs, each followed by the
+project's own checks on its layout, in 97 minutes and at most 14.6 GB:
+
+.. code-block:: text
+
+   make signoff: every step passed
+   time 5839.35 s, peak 14641780 kB
+
+The clone did not lie beside the lock, so its lock check had nothing to
+compare and ended N/A; that line is left out of the excerpts below. The lock check was run separately with
+``--only lock`` on a clone of the same commit beside the lock, and passed
+for all three configurations (2, 1 and 1 items). Every other check ran in the
+release runs, and each held its figures to ``runs/signoff.csv`` (record 20,
+21 and 20 items passed).
+
+The clone's final DEFs and GDS files of all three layouts are byte for byte
+those of the closing runs. Its metal-only views are those of the closing
+build too; its base and late-change views differ from those left in the
+working build only in ``peafowl_smbd_top.sdc`` and the manifest, because that
+build's two sets were written before the reset budget tables were added.
+
+Base
+~~~~
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  design       14 of 14 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 37 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 104 s
+   PASS  crossings    5 of 5 items passed, 107 s
+   PASS  coverage     3 of 3 items passed, 285 s
+   PASS  equiv        6 of 6 items passed, 296 s
+   PASS  lvs          7 of 7 items passed, 335 s
+   PASS  rtl          6 of 6 items passed, 412 s
+   PASS  placement    4 of 4 items passed, 457 s
+   PASS  grid         7 of 7 items passed, 469 s
+   PASS  parasitics   3 of 3 items passed, 499 s
+   PASS  electrical   13 of 13 items passed, 499 s
+   PASS  slack        42 of 42 items passed, 503 s
+   PASS  corners      11 of 11 items passed, 503 s
+   PASS  power        4 of 4 items passed, 778 s
+   PASS  macros       15 of 15 items passed, 982 s
+   PASS  gatesim      24 of 24 items passed, 1012 s
+   PASS  ir           2 of 2 items passed, 1072 s
+   PASS  routing      5 of 5 items passed, 1135 s
+   PASS  exceptions   3 of 3 items passed, 1396 s
+   PASS  constrained  19 of 19 items passed, 1396 s
+   PASS  clocks       16 of 16 items passed, 1396 s
+   PASS  sdc          23 of 23 items passed, 1397 s
+   PASS  drc          3 of 3 items passed, 1601 s
+   PASS  mutants      2 of 2 items passed, 1668 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS peafowl_smbd: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Late change
+~~~~~~~~~~~
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 37 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 63 s
+   PASS  design       14 of 14 items passed, 199 s
+   PASS  frozen       4 of 4 items passed, 261 s
+   PASS  bench        16 of 16 items passed, 302 s
+   PASS  grid         7 of 7 items passed, 342 s
+   PASS  placement    4 of 4 items passed, 351 s
+   PASS  coverage     3 of 3 items passed, 395 s
+   PASS  equiv        6 of 6 items passed, 398 s
+   PASS  lvs          7 of 7 items passed, 411 s
+   PASS  parasitics   3 of 3 items passed, 427 s
+   PASS  electrical   13 of 13 items passed, 428 s
+   PASS  slack        42 of 42 items passed, 431 s
+   PASS  corners      11 of 11 items passed, 431 s
+   PASS  crossings    5 of 5 items passed, 442 s
+   PASS  rtl          6 of 6 items passed, 655 s
+   PASS  macros       15 of 15 items passed, 697 s
+   PASS  power        4 of 4 items passed, 851 s
+   PASS  routing      5 of 5 items passed, 934 s
+   PASS  gatesim      24 of 24 items passed, 1004 s
+   PASS  ir           2 of 2 items passed, 1101 s
+   PASS  exceptions   3 of 3 items passed, 1405 s
+   PASS  clocks       16 of 16 items passed, 1406 s
+   PASS  constrained  19 of 19 items passed, 1406 s
+   PASS  sdc          23 of 23 items passed, 1407 s
+   PASS  drc          3 of 3 items passed, 1511 s
+   PASS  mutants      2 of 2 items passed, 1567 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS peafowl_smbd_eco: 30 passed; not applicable: lock, antenna, levels, faults
+   pass  share of changed instances: 1.40% against 2%
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 54 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 84 s
+   PASS  design       14 of 14 items passed, 180 s
+   PASS  frozen       6 of 6 items passed, 245 s
+   PASS  bench        16 of 16 items passed, 277 s
+   PASS  crossings    5 of 5 items passed, 407 s
+   PASS  placement    4 of 4 items passed, 475 s
+   PASS  lvs          7 of 7 items passed, 491 s
+   PASS  equiv        6 of 6 items passed, 534 s
+   PASS  coverage     3 of 3 items passed, 542 s
+   PASS  grid         7 of 7 items passed, 585 s
+   PASS  parasitics   3 of 3 items passed, 594 s
+   PASS  electrical   13 of 13 items passed, 594 s
+   PASS  slack        42 of 42 items passed, 598 s
+   PASS  corners      11 of 11 items passed, 598 s
+   PASS  rtl          6 of 6 items passed, 792 s
+   PASS  power        4 of 4 items passed, 904 s
+   PASS  gatesim      24 of 24 items passed, 1272 s
+   PASS  routing      5 of 5 items passed, 1318 s
+   PASS  macros       15 of 15 items passed, 1356 s
+   PASS  ir           2 of 2 items passed, 1405 s
+   PASS  exceptions   3 of 3 items passed, 1420 s
+   PASS  constrained  19 of 19 items passed, 1420 s
+   PASS  clocks       16 of 16 items passed, 1421 s
+   PASS  sdc          23 of 23 items passed, 1422 s
+   PASS  drc          3 of 3 items passed, 1694 s
+   PASS  mutants      2 of 2 items passed, 1754 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS peafowl_smbd_metal: 30 passed; not applicable: lock, antenna, levels, faults
+   pass  share of changed instances: 0.00% against 0%
+
+The own checks printed ``0 failed`` on each layout: the floorplan and spare
+checks on the placed and routed base and on the late change's layout, and the
+six checks (equivalence, flow gates, scan shift, four-state, SLVT share, port
+skew) on all three.

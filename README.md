@@ -19,8 +19,7 @@ cell as a square, black while free and red once a change has joined it.
 the metal-only change's, and `runs/trial_routed.png` the trial top level with
 two copies of the block (below).
 
-**Status: release 1.2, three databases signed off in closing runs; the
-release check is recorded below.** Release 1.2 gives the base a spare-cell
+**Status: release 1.2, signed off.** Release 1.2 gives the base a spare-cell
 array of 108 groups and 1,329 cells over the whole core (doc/floorplan.rst,
 Spare cells), re-applies the late change of the credit rule to it, and then
 makes a metal-only change on the late change's routed layout: STATUS[2]
@@ -39,10 +38,17 @@ and FF on the metal-only change's views, which are the set to take
 (doc/integration.rst, Hand-off views). Two builds of one commit now write the
 same GDS byte for byte (runs/gds_repeat.rst).
 
-Release check: `make signoff SIGNOFF_FLAGS=--release`, one command on a fresh
-clone of commit 4c92c0d with an empty `build/`, started at 17:12 on
-2026-12-22; its result is given in runs/release.rst once it ends. Later
-commits change only documents.
+The release check was `make signoff SIGNOFF_FLAGS=--release`, run once as
+one command on a fresh clone of commit 4c92c0d with an empty `build/`: it
+rebuilt every stage, wrote the three sets of views, and the three
+configurations' release runs gave SIGNOFF PASS (base 29 passed, late change
+30, metal-only change 30), each holding its figures to `runs/signoff.csv`,
+with the own checks 0 failed on every layout, in 97 minutes
+(`runs/release.rst`). Its final DEFs and GDS files are byte for byte those
+of the closing runs. The clone lay away from the lock, so its lock check ran
+separately on a clone beside it and passed for all three. Release 1.2 is the
+commit that carries this README; since commit 4c92c0d only documents have
+changed.
 
 ## Targets
 
