@@ -20,6 +20,8 @@ export LIB_FILES := $(CELL_LIBS) $(MACROS:%=$(LIB_DIR)/%.lib)
 export FAST_LIB_FILES := $(subst _$(LIB_CORNER)_,_FF_,$(CELL_LIBS)) $(MACROS:%=$(LIB_DIR)/%.lib)
 export LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
   $(VT_FLAVOURS:%=$(LEF_DIR)/asap7sc7p5t_28_%_1x_220121a.lef) $(MACROS:%=$(LEF_DIR)/%.lef)
+# the kit's cell layouts; the SRAMs have no GDS and stay black boxes
+export GDS_FILES := $(VT_FLAVOURS:%=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds)
 
 SYNTH := $(BUILD)/synth
 FLOORPLAN := $(BUILD)/floorplan
@@ -39,35 +41,53 @@ cts: $(CTS)/$(DESIGN).def
 route: $(ROUTE)/$(DESIGN).def
 final: $(FINAL)/$(DESIGN).def $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).png
 
-# A stage runs again only when the hash of its inputs and settings changes. The hash file is
-# rewritten, and so made newer than the stage's outputs, only when its content differs.
-define hash_inputs
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^) | sed 's| .*/| |'; printf '%s\n' $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+# A stage runs again only when its hash changes. The hash holds the values of the variables that
+# its recipes name or their scripts read, the recipes as written, and the content of its inputs
+# and of every script that runs or is sourced. The hash file is rewritten, and so made newer than
+# the stage's outputs, only when its content differs.
+STAGE_READS := $(shell $(PYTHON) scripts/stage_reads.py CURDIR=$(CURDIR) FLOW_DIR=$(FLOW_DIR) \
+  PLATFORM_DIR=$(PLATFORM_DIR) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) \
+  --makefiles Makefile $(wildcard tools/*.mk))
+STAGE_READS_STATUS := $(.SHELLSTATUS)
+
+# files or variables that the recipes read: $(call stage_reads,RECIPES,file|var)
+stage_reads = $(sort $(foreach recipe,$(1),$(patsubst $(recipe):$(2):%,%,$(filter $(recipe):$(2):%,$(STAGE_READS)))))
+
+# The thread count is left out because it changes run time only: the routed DEF of the base with
+# the spare array was the same at 4 and at 8 threads (Spare array in the base, Routing).
+HASH_IGNORED := THREADS
+
+# stage_hash: the recipes' names, then files that are read but never built from here. A change
+# is reported with the settings and files that differ, or "recipe". Where the reads could not be
+# listed, every stage stops before its hash is written and the other targets still run.
+define stage_hash
+	@test $(STAGE_READS_STATUS) = 0 || { echo "$(@D): scripts/stage_reads.py failed, so the stage cannot be hashed"; exit 1; }
+	$(shell mkdir -p $(@D))$(file >$@.new)$(foreach name,$(filter-out $(HASH_IGNORED),$(call stage_reads,$(1),var)),$(file >>$@.new,$(name)=$($(name))))$(foreach recipe,$(1),$(file >>$@.new,$(value $(recipe)_recipe)))
+	@for file in $(2); do test -e $$file || { echo "$(@D): $$file is missing"; exit 1; }; done
+	@sha256sum $(filter-out FORCE,$^) $(2) | sed 's| .*/| |' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  echo "$(@D): inputs changed$$(test -e $@ && awk -f scripts/hash_changes.awk $@ $@.new)"; mv $@.new $@; fi
 endef
 
-CONFIG_FILES := Makefile tools/flow.mk flow/config.mk
-# the scripts of the stages; the late change's and the views' are read by their own rules
-FLOW_SCRIPTS := $(filter-out flow/eco% flow/views_%,$(wildcard flow/*.tcl flow/*.py))
+$(SYNTH)/inputs.sha256: $(RTL_FILES) $(LIB_FILES) $(call stage_reads,synth,file) FORCE
+	$(call stage_hash,synth)
 
-$(SYNTH)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(CONFIG_FILES) FORCE
-	$(call hash_inputs,"$(RTL_FILES)" "$(LIB_FILES)" "$(DONT_USE_CELLS)" "$(READ_SLOTS)")
+$(FLOORPLAN)/inputs.sha256: $(SYNTH)/$(DESIGN).v $(LEF_FILES) $(LIB_FILES) $(call stage_reads,floorplan,file) FORCE
+	$(call stage_hash,floorplan)
 
-$(FLOORPLAN)/inputs.sha256: $(SYNTH)/$(DESIGN).v $(SDC_FUNC) $(FLOW_SCRIPTS) $(CONFIG_FILES) FORCE
-	$(call hash_inputs,"$(LEF_FILES)")
+$(PLACE)/inputs.sha256: $(FLOORPLAN)/$(DESIGN).def $(LEF_FILES) $(LIB_FILES) $(call stage_reads,place,file) FORCE
+	$(call stage_hash,place)
 
-$(PLACE)/inputs.sha256: $(FLOORPLAN)/$(DESIGN).def $(SDC_FUNC) $(filter %.tcl,$(FLOW_SCRIPTS)) $(CONFIG_FILES) FORCE
-	$(call hash_inputs,"$(LIB_FILES)")
+$(CTS)/inputs.sha256: $(PLACE)/$(DESIGN).def $(LIB_FILES) $(FAST_LIB_FILES) $(call stage_reads,cts,file) FORCE
+	$(call stage_hash,cts)
 
-$(CTS)/inputs.sha256: $(PLACE)/$(DESIGN).def $(SDC_FUNC) $(SDC_SHIFT) $(filter %.tcl,$(FLOW_SCRIPTS)) $(CONFIG_FILES) FORCE
-	$(call hash_inputs,"$(LIB_FILES)" "$(FAST_LIB_FILES)")
+$(ROUTE)/inputs.sha256: $(CTS)/$(DESIGN).def $(LIB_FILES) $(FAST_LIB_FILES) $(call stage_reads,route,file) FORCE
+	$(call stage_hash,route)
 
-$(ROUTE)/inputs.sha256: $(CTS)/$(DESIGN).def $(SDC_FUNC) $(SDC_SHIFT) $(filter %.tcl,$(FLOW_SCRIPTS)) tools/post_route.tcl tools/post_route_shift.tcl $(CONFIG_FILES) FORCE
-	$(call hash_inputs,"$(LIB_FILES)" "$(FAST_LIB_FILES)")
-
-$(FINAL)/inputs.sha256: $(ROUTE)/$(DESIGN).def flow/finish.tcl flow/stream.py $(CONFIG_FILES) FORCE
-	$(call hash_inputs,"$(LEF_FILES)" "$(GDS_FILES)")
+# the stream is part of the final stage
+$(FINAL)/inputs.sha256: $(ROUTE)/$(DESIGN).def $(LEF_FILES) $(LIB_FILES) $(GDS_FILES) \
+  $(call stage_reads,finish stream,file) FORCE
+	$(call stage_hash,finish stream)
 
 include tools/flow.mk
 
@@ -80,11 +100,14 @@ $(PLACE)/$(DESIGN).png: $(PLACE)/$(DESIGN).def scripts/picture.py
 $(FINAL)/$(DESIGN).png: $(FINAL)/$(DESIGN).def scripts/picture.py
 	$(PICTURE) --def $< --title "$(DESIGN): routed" -o $@ > $(FINAL)/picture.log 2>&1 || { tail -5 $(FINAL)/picture.log; exit 1; }
 
-# layout: the routed DEF with the kit's cell layouts; the SRAMs have no GDS and stay black boxes
-export GDS_FILES := $(VT_FLAVOURS:%=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds)
-$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/stream.py
+# layout: the routed DEF with the kit's cell layouts
+define stream_recipe
 	$(KLAYOUT_PYTHON) flow/stream.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) \
-	  --gds $(GDS_FILES) -o $@ > $(FINAL)/stream.log 2>&1 || { tail -20 $(FINAL)/stream.log; exit 1; }
+	  --gds $(GDS_FILES) -o $@ > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+endef
+
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/stream.py
+	$(stream_recipe)
 
 # The whole sign-off of the block, then of its late change, then of the metal-only change, one run
 # at a time, each followed by the project's own checks on the same database. Every step runs, and the target fails at the end if any of them failed. A release is
@@ -145,6 +168,15 @@ check-spare-case: $(PLACE)/$(DESIGN).def
 	sed -f tests/cases/spare_group_removed.sed $< > $(BUILD)/spare_case/$(DESIGN).def
 	$(call floorplan_case,$(BUILD)/spare_case/check_floorplan.txt,$(BUILD)/spare_case/$(DESIGN).def,tests/cases/spare_group_removed.fails)
 	@echo "check_floorplan: the placed block without the group fails as listed"
+
+# the stage hashes must stop on the settings that a script reads in ways they cannot follow, with
+# exactly the misses listed beside the case
+.PHONY: stage-reads-case
+stage-reads-case:
+	@mkdir -p $(BUILD)
+	@$(PYTHON) scripts/stage_reads.py FLOW_DIR=$(FLOW_DIR) --makefiles tests/cases/stage_reads_bad.mk \
+	  > $(BUILD)/stage_reads_bad.txt 2>&1; echo $$? > $(BUILD)/stage_reads_bad.txt.status; cat $(BUILD)/stage_reads_bad.txt
+	$(call expect_misses,$(BUILD)/stage_reads_bad.txt,stage_reads,tests/cases/stage_reads_bad.fails)
 
 clean:
 	rm -rf $(BUILD)

@@ -50,6 +50,7 @@ step checks-cases make checks-cases
 step pin-order-case make pin-order-case
 step eco-share-case make eco-share-case
 step correlation-case make correlation-case
+step stage-reads-case make stage-reads-case
 
 # the late change: its patches apply to a copy of the sources, whose bench passes every run
 step eco-sources make eco-src

@@ -26,19 +26,11 @@ eco-synth: $(ECO_SYNTH)/$(DESIGN).v
 eco-layout: $(ECO_FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).gds
 eco: eco-synth eco-layout eco-share
 
-# like hash_inputs, with files that are read but never built from here
-define eco_hash
-	@mkdir -p $(@D)
-	@for file in $(1); do test -e $$file || { echo "eco: $$file is missing"; exit 1; }; done
-	@{ sha256sum $(filter-out FORCE,$^) $(1) | sed 's| .*/| |'; printf '%s\n' $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
-endef
-
 # patched copy of the sources; the frozen tree is left as it is
-$(ECO_SRC)/inputs.sha256: $(ECO_SOURCES) $(ECO_PATCHES) FORCE
-	$(call eco_hash,,"$(ECO_PATCHES)")
+$(ECO_SRC)/inputs.sha256: $(ECO_SOURCES) $(ECO_PATCHES) $(call stage_reads,eco_sources,file) FORCE
+	$(call stage_hash,eco_sources)
 
-$(ECO_SRC)/sources.sha256: $(ECO_SRC)/inputs.sha256
+define eco_sources_recipe
 	@test -n "$(ECO_PATCHES)" || { echo "eco: no patch under eco/"; exit 1; }
 	rm -rf $(@D)/rtl $(@D)/macros $(@D)/tb $(@D)/model $(@D)/design.json
 	mkdir -p $(@D)
@@ -46,45 +38,62 @@ $(ECO_SRC)/sources.sha256: $(ECO_SRC)/inputs.sha256
 	for patch in $(ECO_PATCHES); do echo "applying $$patch"; patch -p1 -d $(@D) < $$patch || exit 1; done > $(@D)/patch.log
 	$(PYTHON) scripts/eco_design.py $(@D)/design.json $(@D) -o $(@D)/signoff_design.json
 	cd $(@D) && find rtl macros tb model design.json -type f ! -name '*.orig' | sort | xargs sha256sum > sources.sha256
+endef
+
+$(ECO_SRC)/sources.sha256: $(ECO_SRC)/inputs.sha256
+	$(eco_sources_recipe)
 
 # synthesis of the patched copy, with the frozen flow's script and settings: gatesyn
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json))
 
-$(ECO_SYNTH)/inputs.sha256: $(ECO_SRC)/sources.sha256 $(SDC_FUNC) tools/synth.tcl $(CONFIG_FILES) FORCE
-	$(call eco_hash,,"$(LIB_FILES)" "$(DONT_USE_CELLS)" "$(READ_SLOTS)")
+$(ECO_SYNTH)/inputs.sha256: $(ECO_SRC)/sources.sha256 $(LIB_FILES) $(call stage_reads,eco_synth,file) FORCE
+	$(call stage_hash,eco_synth)
 
-$(ECO_SYNTH)/$(DESIGN).v: $(ECO_SYNTH)/inputs.sha256
+define eco_synth_recipe
 	STAGE_DIR=$(@D) SYNTH_PARAMETERS="READ_SLOTS=$(READ_SLOTS)" RTL_FILES="$(ECO_RTL_FILES)" \
 	  gatesyn --run-record $(@D)/run.json tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "FLOW-040|ERROR" $(@D)/synth.log || true
+endef
+
+$(ECO_SYNTH)/$(DESIGN).v: $(ECO_SYNTH)/inputs.sha256
+	$(eco_synth_recipe)
 
 # edit list from the two netlists
-$(ECO_CONES)/inputs.sha256: $(ECO_SYNTH)/$(DESIGN).v scripts/eco_cones.py FORCE
-	$(call eco_hash,$(ECO_START_NETLIST) $(ECO_START)/$(DESIGN).v,"$(LIB_FILES)" "$(ECO_MODE)")
+$(ECO_CONES)/inputs.sha256: $(ECO_SYNTH)/$(DESIGN).v $(LIB_FILES) $(call stage_reads,eco_cones,file) FORCE
+	$(call stage_hash,eco_cones,$(ECO_START_NETLIST) $(ECO_START)/$(DESIGN).v)
 
-$(ECO_CONES)/edits.txt: $(ECO_CONES)/inputs.sha256
+define eco_cones_recipe
 	$(PYTHON) scripts/eco_cones.py $(ECO_START_NETLIST) $(ECO_SYNTH)/$(DESIGN).v --layout $(ECO_START)/$(DESIGN).v \
 	  --lib $(LIB_FILES) --mode $(ECO_MODE) -o $(@D)/edits.new > $(@D)/cones.txt 2>&1 || { cat $(@D)/cones.txt; exit 1; }
 	mv $(@D)/edits.new $@
 	@grep -v "changed cone" $(@D)/cones.txt
+endef
+
+$(ECO_CONES)/edits.txt: $(ECO_CONES)/inputs.sha256
+	$(eco_cones_recipe)
 
 # the change on the routed database: laypnr; its setup repair would otherwise move cells and take out
 # buffers, and its hold repair pad ends that meet, each a change that the share counts
 export ECO_SETUP_REPAIR_ARGS := -skip_cell_moves -skip_buffer_removal
 export ECO_HOLD_REPAIR_ARGS := -hold_missed_only
 
-$(ECO_FINAL)/inputs.sha256: $(ECO_CONES)/edits.txt flow/eco.tcl $(SDC_FUNC) tools/eco.mk $(CONFIG_FILES) FORCE
-	$(call eco_hash,$(ECO_START)/$(DESIGN).odb,"$(LIB_FILES)" "$(FAST_LIB_FILES)" "$(LEF_FILES)" "$(ECO_MODE) $(if $(filter metal,$(ECO_MODE)),$(ECO_SPARE_REACH))")
+# the stream is part of the layout stage, as in the base
+$(ECO_FINAL)/inputs.sha256: $(ECO_CONES)/edits.txt $(LEF_FILES) $(LIB_FILES) $(FAST_LIB_FILES) $(GDS_FILES) \
+  $(call stage_reads,eco_layout stream,file) FORCE
+	$(call stage_hash,eco_layout stream,$(ECO_START)/$(DESIGN).odb)
 
-$(ECO_FINAL)/$(DESIGN).def: $(ECO_FINAL)/inputs.sha256
+define eco_layout_recipe
 	STAGE_DIR=$(@D) START_DB=$(ECO_START)/$(DESIGN).odb EDIT_LIST=$(ECO_CONES)/edits.txt \
 	  ECO_MODE=$(ECO_MODE) ECO_SPARE_REACH=$(ECO_SPARE_REACH) \
 	  laypnr -exit flow/eco.tcl > $(@D)/eco.log 2>&1 || { grep "^eco: stop" $(@D)/eco.log || tail -20 $(@D)/eco.log; exit 1; }
 	@grep -E "^eco: |worst slack|tns" $(@D)/eco.log
+endef
+
+$(ECO_FINAL)/$(DESIGN).def: $(ECO_FINAL)/inputs.sha256
+	$(eco_layout_recipe)
 
 $(ECO_FINAL)/$(DESIGN).gds: $(ECO_FINAL)/$(DESIGN).def flow/stream.py
-	$(KLAYOUT_PYTHON) flow/stream.py --def $< --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) \
-	  --gds $(GDS_FILES) -o $@ > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+	$(stream_recipe)
 
 # share of changed placed instances against the signed-off layout
 eco-share: $(ECO_FINAL)/$(DESIGN).def

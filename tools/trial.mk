@@ -4,6 +4,14 @@ TRIAL := build/trial
 TRIAL_TOP := peafowl_nic_trial
 TRIAL_VIEWS ?= build/$(DESIGN)_metal/views
 
+# the trial's stages hash the whole configuration beside their own inputs and settings
+CONFIG_FILES := Makefile tools/flow.mk flow/config.mk
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) | sed 's| .*/| |'; printf '%s\n' $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
 # each corner's cells and its own timing model of the block
 trial_libs = $(subst _$(LIB_CORNER)_,_$(1)_,$(CELL_LIBS)) $(TRIAL_VIEWS)/$(DESIGN)_$(1).lib
 

@@ -201,8 +201,8 @@ base, `_eco` for the late change and `_metal` for the metal-only change); it
 is a required tool. The synthesis, layout, simulation and equivalence tools,
 their versions, and which of them runs each step are listed in
 `tools/README.rst`. The late and metal-only changes also need z3. Build
-results go to `build/`, which each stage redoes only when the content of its
-inputs changes.
+results go to `build/`, which each stage redoes only when its inputs or
+scripts, the values of the settings that it reads, or its recipe change.
 
 ## Documents
 
