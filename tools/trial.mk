@@ -103,7 +103,7 @@ trial-check-case: $(TRIAL)/final/$(TRIAL_TOP).def
 
 # the blocks drawn from the late change's abstract, with the top's signal wires
 $(TRIAL)/trial.png: $(TRIAL)/final/$(TRIAL_TOP).def scripts/picture.py
-	$(PICTURE) $(TRIAL_VIEWS)/$(DESIGN).lef --def $< --wires --die-width 1500 --title "$(TRIAL_TOP): routed" \
+	$(PICTURE) $(TRIAL_VIEWS)/$(DESIGN).lef --def $< --wires --die-width 1500 --title "$(TRIAL_TOP) with $(TRIAL_VIEWS): routed" \
 	  -o $@ > $(TRIAL)/picture.log 2>&1 || { tail -5 $(TRIAL)/picture.log; exit 1; }
 
 # placement of the stand-ins with the abstract as written, and with an OVERLAP obstruction
