@@ -32,7 +32,7 @@ FINAL := $(BUILD)/final
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
 .PHONY: all synth floorplan place cts route final signoff check check-final check-cases check-spare-case clean views eco-views eco-picture FORCE
-all: final check views eco eco-views eco-picture metal metal-views metal-picture
+all: final check views eco eco-views eco-picture metal metal-views metal-picture r32 r32-views r32-picture
 
 synth: $(SYNTH)/$(DESIGN).v
 floorplan: $(FLOORPLAN)/$(DESIGN).def
@@ -109,8 +109,8 @@ endef
 $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/stream.py
 	$(stream_recipe)
 
-# The whole sign-off of the block, then of its late change, then of the metal-only change, one run
-# at a time, each followed by the project's own checks on the same database. Every step runs, and the target fails at the end if any of them failed. A release is
+# The whole sign-off of the block, then of its late change, of the metal-only change and of the
+# derivative at 32 read slots, one run at a time, each followed by the project's own checks on the same database. Every step runs, and the target fails at the end if any of them failed. A release is
 # checked with SIGNOFF_FLAGS=--release.
 FINAL_CHECKS = CHECKS=build/checks/final EQUIV_NETLIST=$(FINAL)/$(DESIGN).v SCAN_NETLIST=$(FINAL)/$(DESIGN).v \
   GATES_DEF=$(FINAL)/$(DESIGN).def SLVT_NETLISTS="$(SYNTH)/$(DESIGN).v $(FINAL)/$(DESIGN).def" SKEW_DEF=$(FINAL)/$(DESIGN).def
@@ -134,12 +134,16 @@ signoff: final views
 	$(MAKE) --no-print-directory metal metal-views metal-picture || failed="$$failed metal"; \
 	signoff run signoff/$(DESIGN)_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_metal || failed="$$failed metal-sign-off"; \
 	$(MAKE) --no-print-directory checks $(METAL_CHECKS) || failed="$$failed metal-checks"; \
+	$(MAKE) --no-print-directory r32 r32-views r32-picture || failed="$$failed r32"; \
+	signoff run signoff/$(DESIGN)_r32.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_r32 || failed="$$failed r32-sign-off"; \
+	$(MAKE) --no-print-directory r32-checks || failed="$$failed r32-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 
 # floorplan, scan and spare-array targets on the placed block; the report is written first so that
 # the check's own exit status ends the recipe
+CHECK_FLOORPLAN_ARGS ?=
 check: $(PLACE)/$(DESIGN).def
-	@$(PYTHON) scripts/check_floorplan.py $< --netlist $(SYNTH)/$(DESIGN).v > $(PLACE)/check_floorplan.txt; \
+	@$(PYTHON) scripts/check_floorplan.py $< --netlist $(SYNTH)/$(DESIGN).v $(CHECK_FLOORPLAN_ARGS) > $(PLACE)/check_floorplan.txt; \
 	  status=$$?; cat $(PLACE)/check_floorplan.txt; exit $$status
 
 # the spare array and the chains on the routed block
@@ -214,6 +218,9 @@ $(ECO_FINAL)/$(DESIGN).png: $(ECO_FINAL)/$(DESIGN).def scripts/picture.py
 # the trial top level with two copies of the late change's views, and its timing against flat
 -include tools/trial.mk
 -include trial/correlation.mk
+
+# the derivative at 32 read slots
+-include derivative/derivative.mk
 
 # continuous integration, the README's test command
 .PHONY: ci

@@ -524,7 +524,7 @@ def spare_rules(check, design, sizes, pins, limits, stage, traced, used_names):
                      f"at most {flop_reach:g}; {far} of {len(registers)} u_ahb_regs registers beyond")
 
 
-def floorplan_rules(check, design, plan, settings, sizes, start, stage):
+def floorplan_rules(check, design, plan, settings, sizes, start, stage, target):
     from floorplan import MACROS
     from pins import base_name
 
@@ -544,9 +544,9 @@ def floorplan_rules(check, design, plan, settings, sizes, start, stage):
         unknown = sorted(set(start) - set(sizes))
         area = sum(sizes[m][0] * sizes[m][1] * n for m, n in start.items() if m in sizes)
         value = 100 * area / core
-        ok = abs(value - START_UTILIZATION) <= START_TOLERANCE and not unknown
+        ok = abs(value - target[0]) <= target[1] and not unknown
         check.result("start utilization", ok, f"{value:.1f}% of the L's core ({core:.0f} um2) for the synthesized "
-                     f"netlist, target {START_UTILIZATION:g} +/- {START_TOLERANCE:g}; unknown cells {unknown[:3]}")
+                     f"netlist, target {target[0]:g} +/- {target[1]:g}; unknown cells {unknown[:3]}")
     value = 100 * sum(sizes[c[0]][0] * sizes[c[0]][1] for c in design.components.values()) / core
     check.result("placed utilization", value <= PLACED_UTILIZATION_MAX,
                  f"{value:.1f}% of the L's core after placement, at most {PLACED_UTILIZATION_MAX:g}")
@@ -619,6 +619,9 @@ def main():
                         help="a floorplan DEF is unplaced and has no chains yet; a final DEF is held to the array's "
                              "and the scan rules only")
     parser.add_argument("--used", help="spares that a change on the final DEF used, one name a line")
+    parser.add_argument("--start-utilization", type=float, default=START_UTILIZATION,
+                        help="starting utilization that the netlist must give, in percent of the L's core")
+    parser.add_argument("--start-tolerance", type=float, default=START_TOLERANCE)
     args = parser.parse_args()
     if args.used and args.stage != "final":
         parser.error("--used is for a final DEF")
@@ -659,7 +662,8 @@ def main():
     if args.stage == "final":
         print("skip  floorplan rules: held on the placed DEF")
     else:
-        floorplan_rules(check, design, plan, settings, sizes, start, args.stage)
+        floorplan_rules(check, design, plan, settings, sizes, start, args.stage,
+                        (args.start_utilization, args.start_tolerance))
 
     # scan chains
     traced = {}
