@@ -6,7 +6,8 @@ R32_SLOTS := 32
 R32_PATCHES ?= $(METAL_PATCHES) derivative/read_slots_32_rtl.patch derivative/pull_rate_bench.patch
 R32_RTL_FILES = $(addprefix $(R32_BUILD)/src/,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(R32_BUILD)/src/design.json))
 R32_SETTINGS = BUILD=$(R32_BUILD) READ_SLOTS=$(R32_SLOTS) RTL_FILES="$(R32_RTL_FILES)" \
-  PLACE_DENSITY=$(R32_PLACE_DENSITY) ROUTE_LAYER_ADJUSTMENTS="$(R32_ROUTE_LAYER_ADJUSTMENTS)"
+  PLACE_DENSITY=$(R32_PLACE_DENSITY) ROUTE_LAYER_ADJUSTMENTS="$(R32_ROUTE_LAYER_ADJUSTMENTS)" \
+  PORT_BUFFER_REACH=$(R32_PORT_BUFFER_REACH)
 
 # The derivative fills 59.6% of the L's core when placed, against 56.9% for the block, so the
 # density target keeps the block's headroom over it (0.62 / 0.569 x 0.596), which leaves the
@@ -16,6 +17,13 @@ R32_SETTINGS = BUILD=$(R32_BUILD) READ_SLOTS=$(R32_SLOTS) RTL_FILES="$(R32_RTL_F
 # and M3 keep smaller reserves.
 R32_PLACE_DENSITY := 0.65
 R32_ROUTE_LAYER_ADJUSTMENTS := M2 0.35 M3 0.1 M4 0.25 M5 0.1 M6 0.1 M7 0.05
+
+# Nine in ten of the block's port buffers lie within 7.8 um of their pin. In the derivative, repair
+# buffers 84 to 93 um from three smb_req_data pins stood in for port buffers, and the timing models
+# read those pins up to 5.7 ps optimistic against flat timing, so such a buffer counts only within
+# 40 um and the port otherwise gets its own buffer at the pin. At 20 um the 70 added buffers left one
+# edge of the last global route over capacity.
+R32_PORT_BUFFER_REACH := 40
 
 # The outline is the block's, fixed at 53% starting utilization for die cost, and is kept for pin
 # compatibility. The derivative's own netlist fills 54.9% of the L's core (doc/floorplan.rst,

@@ -82,6 +82,9 @@ export HOLD_MARGIN = 15
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 export PORT_BUFFER = BUFx4_ASAP7_75t_R
+# a repair buffer that is a port's only load serves as its port buffer within this reach of the pin,
+# in um; empty: at any distance
+export PORT_BUFFER_REACH =
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # routing: capacity cut on each layer, from the congestion map of the placed block
