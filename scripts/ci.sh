@@ -62,6 +62,12 @@ step metal-stop-case make metal-stop-case
 step metal-sources make metal-src
 step metal-function signoff run signoff/${design}_metal.toml --only lock,design,bench -j 8 --out build/ci/metal_function
 
+# the derivative at 32 read slots: its sources' bench passes every run with the pull-rate phase, and
+# its placed layout holds the derivative's own starting utilization, which the 16-slot netlist fails
+step r32-sources make r32-src
+step r32-function signoff run signoff/${design}_r32.toml --only lock,design,bench -j 8 --out build/ci/r32_function
+step r32-utilization-case make r32-utilization-case
+
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
