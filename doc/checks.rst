@@ -89,6 +89,18 @@ input:
      - ``make metal-stop-case`` (a cone with a flop kind the array lacks and
        more gates than are free), ``make metal-reach-case`` (the change's own
        edit list with a reach of 0)
+   * - ``make check`` on the derivative (``scripts/check_floorplan.py``
+       with ``--start-utilization 54.9 --start-tolerance 0.5``)
+     - the derivative's placed DEF and synthesized netlist
+     - the floorplan rules, with the derivative's own starting utilization
+     - ``make r32-utilization-case`` (the block's 16-slot netlist in the
+       derivative's layout)
+   * - stage hashes (``scripts/stage_reads.py``)
+     - every recipe of the flow and the scripts it runs
+     - each setting that a stage reads is found, so that its value goes into
+       the stage's hash (runs/stage_hashes.rst)
+     - ``make stage-reads-case`` (recipes and scripts that read settings in
+       ways it cannot follow)
 
 The trial top level has three checks of its own, run by ``make trial`` and
 ``make correlation`` on the routed trial:
@@ -118,8 +130,10 @@ The trial top level has three checks of its own, run by ``make trial`` and
 
 ``make signoff`` runs the six checks and the floorplan check on the final
 layout after its sign-off, the six and the spare check again on the late
-change's layout (against its patched RTL) after that one's, and the six on
-the metal-only change's layout after its own.
+change's layout (against its patched RTL) after that one's, the six on the
+metal-only change's layout after its own, and the six with the floorplan and
+spare checks on the derivative's layout (``make r32-checks``, against its own
+sources) after the derivative's.
 
 ``make -k checks`` runs all six on the design, and ``make checks-cases`` runs
 the six bad inputs. A case passes only when its check exits with a miss and

@@ -8,7 +8,9 @@ plan again before the RTL. The third (F) took the specification as changed by
 the first two, with the units' contracts, floorplan and sizing, once the RTL
 existed. Two later tables hold the findings on the plan of release 1.2 (A)
 and the review of its metal-only change (M), taken before that change's RTL
-by a reviewer who had no part in it. Each row is a failing case that held for
+by a reviewer who had no part in it. The last holds the findings on the plan
+of the derivative at 32 read slots (D), read for faults before the work
+started. Each row is a failing case that held for
 the plan it was found in, and the fix that followed. Test names are runs of the top-level testbench
 (``+test=NAME``), described in doc/verification.rst.
 
@@ -406,3 +408,69 @@ Contention sections.
        ``hresetn``; agents hold the register file from CONN_SELECT to the
        STATUS read
      - ``refused_open`` (ERROR keeps the bit)
+
+Derivative at 32 read slots
+---------------------------
+
+The plan of release 1.3 was read for faults before it was filed. Its five
+findings, and one taken from its own work, are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - With a fixed round trip the slots refill in bursts, so a window of
+       fixed length reads 175 or 210 Gb/s by its phase alone.
+     - high
+     - the pull rate is taken over whole slot periods, from one read
+       completion to the one 32 x N reads later (N = 4), and the phase fails
+       without a figure on a span that is not whole periods
+     - ``reset_reads`` with ``+pull_rate`` (``FIGURE pull_rate_gbps``); its
+       late-transport input reads 193.9 and fails the goal
+   * - D2
+     - A pull phase in the workload run would dilute the activity on which
+       power and IR drop are judged, and the block's and the derivative's
+       power would no longer be compared on the same traffic.
+     - medium
+     - the phase runs in ``reset_reads``; the workload run keeps its stimulus
+       and gains one observed line (``FIGURE busy_slots``)
+     - the workload log equal line for line with and without the patch, but
+       for that line; sign-off's power on the workload run of both layouts
+   * - D3
+     - The derivative's starting utilization (54.9%) lands on the edge of the
+       check's 53% +/- 2 bound, where the bound says nothing.
+     - medium
+     - the derivative is held to its own derived figure, 54.9% +/- 0.5, and
+       the block to 53% +/- 2 as before
+     - ``make r32-utilization-case`` (the 16-slot netlist fails the
+       derivative's figure)
+   * - D4
+     - The slot-count synthesis missed by 17 ps at 32 slots and named no
+       path, and a generate in a shared source would change the block.
+     - medium
+     - the derivative was placed from the release RTL and its worst paths at
+       SS read before any change; none is in the read slots, so no RTL
+       changed; the slot count is a patch on the build copy
+     - runs/r32.rst (Placed paths); the block rebuilt byte for byte
+   * - D5
+     - The ``cells`` setting's meaning: sign-off allows 1.5 times the
+       setting, so 118,000 admits 177,000 cells.
+     - low
+     - the setting is twice the derivative's estimate, as the block's is
+       twice its plan; the derivative's count is stated against it
+     - sign-off's size check on the derivative
+   * - D6
+     - The slots' clock gates put each slot's 174 registers on a tree of its
+       own across the die, so the derivative's tree doubles and its hold
+       buffers rise by half.
+     - low
+     - listed; the layout closes with a density target and layer reserves of
+       its own
+     - runs/r32.rst (Clock tree, Routing)
+

@@ -514,7 +514,8 @@ and ``flow/config.mk`` and fails on any of the following:
 * the die is not the planned L
 * an instance is unplaced
 * the synthesized cells and macros fill more or less than 53% +/- 2 points of
-  the L's core, or the placed cells more than 70%
+  the L's core (the derivative: 54.9% +/- 0.5), or the placed cells more than
+  70%
 * an instance, row, supply shape, pin or signal wire lies in the notch
 * a macro is not R0 or MY, is off the macro grid, overlaps another, leaves the
   core, or has a cell within its 2.16 um halo, or there are not 16 macros
@@ -540,4 +541,85 @@ placed and as routed, and requires exactly the misses listed in
 ``tests/cases/floorplan_bad.fails`` and ``floorplan_bad_final.fails``.
 ``make check-spare-case`` takes one full group out of the placed block
 (``tests/cases/spare_group_removed.sed``) and requires the misses in
-``spare_group_removed.fails``.
+``spare_group_removed.fails``. ``make r32-utilization-case`` holds the
+block's 16-slot netlist to the derivative's figure and requires the single
+miss in ``tests/cases/r32_start_utilization.fails``.
+
+Derivative at 32 read slots
+---------------------------
+
+The derivative (``peafowl_smbd_r32``) takes the block's outline, macros, pins,
+power grid, scan plan and spare lattice unchanged, so that either layout drops
+into the same top level. Only its netlist is new.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The outline was sized for 53% at RTL freeze, for die cost. In that outline the
+derivative's starting utilization is whatever its own netlist gives, and it is
+taken from the synthesized netlist as for the block (LEF footprints over the
+L's core of 57,140 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - cell area
+     - with macros
+     - of the core
+   * - block, 16 slots
+     - 52,365
+     - 8,745 um2
+     - 30,183 um2
+     - 52.8%
+   * - metal-only change, 16 slots
+     - 52,427
+     - 8,749 um2
+     - 30,186 um2
+     - 52.8%
+   * - derivative, 32 slots with both changes
+     - 58,536
+     - 9,951 um2
+     - 31,388 um2
+     - 54.9%
+
+The derivative lands 0.1 point inside the block's 53% +/- 2 bound, where the
+bound says nothing, so the floorplan check holds the derivative to its own
+figure, 54.9% +/- 0.5, set in ``derivative/derivative.mk``. The tolerance
+covers a resynthesis after a fix that only the derivative needs, and a
+netlist of the other slot count fails it (``make r32-utilization-case``). The
+block stays at 53% +/- 2.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's 6,100 added cells fill 59.5% of the L's core when placed,
+against 56.9% for the block. The read slots' 32 x 174 field registers land
+where the block's 16 x 174 stood, in the east arm over the descriptor banks,
+and beyond it along the south edge under the push banks and west into the
+credit channel. Each slot's registers sit behind their own clock gate and
+spread over most of the die's width (x 30 to 305 um against 135 to 295 um in
+the block), so the 32 gated trees take 2,000 of the tree's 2,700 buffers and
+the tree's latency grows by about 60 ps (runs/r32.rst).
+
+At the block's density target (0.62) the placer had no room left over the
+derivative's 59.5%, and the staging channel's centre, where the eight banks'
+buses cross, overflowed global routing by one or two tracks. The density
+target keeps the block's headroom (0.65), and the layers that carry the
+channel's buses with most room over the die keep smaller reserves (M2 0.35,
+M3 0.1, M5 0.1, M7 0.05), which leaves the last global route without overflow
+(runs/r32.rst has the maps of each try). A port whose only load is a repair buffer more
+than 40 um inside gets its own buffer at the pin (``PORT_BUFFER_REACH``), so
+that the timing models see no long wire behind a pin (runs/r32.rst, Port
+buffers).
+
+Spare array
+~~~~~~~~~~~
+
+The lattice is kept: 108 groups and 1,329 cells are 1.68% of the
+derivative's 79,132 placed standard cells (1.54% of the 86,394 routed ones,
+which include the hold buffers), inside the 1.5% to 2% that the array is
+sized for, with the same reach. The detour that a gate at full reach adds
+(76.8 ps at SS) is set against the derivative's own unit slacks in
+runs/r32.rst.

@@ -152,6 +152,35 @@ of the late change's layout where it was. Each set holds
 must never be mixed, because the models, parasitics and netlist describe one
 layout.
 
+Release 1.3 adds a fourth set, the derivative at 32 read slots
+(``peafowl_smbd_r32``), which ``make r32-views`` writes to
+``build/peafowl_smbd_r32/views``. It is a new layout of both changes' RTL in the
+same outline, with the same pins and pin order (sign-off holds them against
+the metal-only change's layout), so its abstract and pin table are those of
+the base and either set drops into the same top. The choice is the port's
+rate of RDMA reads, which carry the data of SMB2 WRITEs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - READ payload (push)
+     - RDMA reads (pull), WRITEs alone
+     - for
+   * - metal-only change (16 slots)
+     - 239.8 Gb/s
+     - 104.7 Gb/s
+     - a port whose WRITE traffic stays under 100 Gb/s
+   * - derivative (32 slots)
+     - 240.5 Gb/s
+     - 209.3 Gb/s
+     - a port that must pull at 200 Gb/s
+
+The figures are those of the workload run and the pull-rate phase at a 5 us
+round trip (Peafowl-SMBD plan, Read-slot budget). The derivative reaches its
+rate only with a transport that frees each queue-1 entry well before the
+read completes (Peafowl-SMBD interface, Work requests).
+
 .. list-table::
    :header-rows: 1
 

@@ -334,6 +334,12 @@ transport returns one by a one-cycle pulse on ``xport_wr_credit[q]`` when it
 frees an entry. The block never sends on a queue without a credit. At most one
 work request starts every two cycles.
 
+An entry of queue 1 should be freed once the transport has taken the RDMA
+read into its own state, not at the read's completion. Eight reads in flight
+carry 52 Gb/s over a 5 us round trip, so the derivative's 200 Gb/s of RDMA
+reads needs each queue-1 entry freed within about 1,310 cycles of its work
+request on average (Peafowl-SMBD plan, Read-slot budget).
+
 Queue 0 carries RDMA writes and sends, in the order in which their push data
 follows. Queue 1 carries RDMA reads only, so reads never wait behind a write
 or a response, and a response is never queued behind reads. The order between

@@ -70,8 +70,9 @@ Sizes
    * - read slots
      - set to bring the block nearest 50,000 cells (runs/read_slots.rst);
        16 reads of 4 KiB over a 5 us round trip carry 105 Gb/s of WRITE data,
-       and 200 Gb/s would need 31
-     - 16 (16 to 48)
+       and 200 Gb/s would need 31, so the derivative ``peafowl_smbd_r32``
+       carries 32 in the same outline and pins
+     - 16 (16 to 48), derivative 32
    * - credit banks
      - 512 connections of a 128-bit entry, bank by connection bit 0
      - 2 x 256x128
@@ -100,6 +101,123 @@ longer than 96 bytes is sent as consecutive SENDs that carry
 RemainingDataLength, in order and adjacent on their connection. A fragmented
 message is limited to 128 KiB, so that the remaining length fits the request
 table's 17 bits.
+
+Read-slot budget
+----------------
+
+A read slot is held from the cycle its RDMA read is cut until the read's
+completion has been matched, so every slot carries one read in each slot
+period. The period is the transport's round trip plus the block's own cycles
+on either side of it. The read's data is placed in host memory by the
+transport and never passes through the block, so staging takes no part in it.
+
+A WRITE's descriptors are cut from their start at every 4 KiB, and each piece
+takes one slot and one work request on queue 1. A WRITE of k times 4 KiB
+therefore makes k reads of 4,096 bytes, and a descriptor whose length is not a
+multiple of 4 KiB ends in a short read that still takes a whole period.
+
+.. list-table:: Slot period, ``core_clk`` cycles
+   :header-rows: 1
+
+   * - step
+     - ends at
+     - cycles
+   * - issue: fill order, head register, ``rdwr`` register, scheduler
+     - beat 0 of the work request
+     - 4
+   * - round trip
+     - completion taken on ``xport_cpl_*``
+     - R
+   * - retire: completion register, match, slot state
+     - slot free
+     - 3
+   * - final read of a WRITE: ``done`` to the ``write_done`` register
+     - slot free
+     - 1 more
+   * - reuse, with a segment waiting in the descriptor unit
+     - next allocation
+     - 0
+
+The period is R + 7 cycles, or R + 8 for the final read of a WRITE. At a
+round trip of 5.0 us, 32 slots of 4 KiB carry 200 Gb/s as long as the period
+stays within 5,243 cycles (32 x 4,096 bytes at 200 Gb/s). The block takes 7
+or 8 of the 243 cycles beyond the round trip, so 32 slots carry 209.4 Gb/s and
+31 would carry 202.8 Gb/s. At 32 slots the mean read must be at least 3,913
+bytes for 200 Gb/s. The testbench counts its round trip from beat 1 and drives
+the completion one cycle after it is due, so its R is the set round trip plus 2.
+
+The derivative's pull-rate phase (``reset_reads`` with ``+pull_rate``,
+WRITEs alone in multiples of 4 KiB with every completion 5,000 cycles after
+its work request) measures the period over four whole slot periods:
+
+.. list-table:: Measured slot period (sign-off bench run of the derivative)
+   :header-rows: 1
+
+   * - slots
+     - held beyond the round trip
+     - pull rate
+     - busy slots
+   * - 16
+     - 9.8 cycles
+     - 104.7 Gb/s
+     - 15.97
+   * - 32
+     - 10.5 cycles
+     - 209.3 Gb/s
+     - 31.94
+
+The measured hold is the 7 or 8 cycles of the block, the bench's 2, and the
+descriptor unit's waits at WRITE boundaries, about 233 cycles inside the
+budget.
+
+.. list-table:: Waits that lengthen a period
+   :header-rows: 1
+
+   * - wait
+     - cause
+     - cycles
+   * - descriptor unit
+     - a slot frees while the next descriptor or WRITE is being loaded
+     - up to 4, or 5 for a new WRITE
+   * - scheduler
+     - the second beat of another work request, or the turn of queue 0
+     - 1 or 2
+   * - reads freed together
+     - one work request every two cycles
+     - 2 for each read ahead, once
+   * - queue-1 credit
+     - all eight entries held by the transport
+     - until a credit returns, and 2 more
+   * - refused push command
+     - the scheduler keeps a queue-0 work request for the push path and
+       starts no read meanwhile
+     - the rest of the push command in progress, up to 129 for a 4 KiB
+       write while ``xport_push_tready`` is 1
+   * - ``write_done``
+     - the previous WRITE is not yet taken by the completion unit
+     - until it is taken
+
+None of these waits recurs in every period when WRITEs alone are offered,
+because completions return with the spacing at which their reads were
+issued.
+
+The other limits are far from the slots at 4 KiB. The scheduler starts one
+work request every two cycles against one read every 164 cycles. The
+descriptor unit cuts one read a cycle within a descriptor. WRITEs at 200 Gb/s
+hold about 54 of the 256 request ids. The one limit outside the block is the
+eight queue-1 credits. The interface manual (Peafowl-SMBD interface, section
+Work requests) does not fix when the transport frees an entry. A transport
+that frees it only at the read's completion keeps eight reads in flight,
+which is 52 Gb/s at any slot count. 200 Gb/s needs every queue-1 entry to be
+freed on average within 1,310 cycles of its work request.
+
+With the workload mix (80% READ, 15% WRITE of 1 to 3 descriptors of up to
+12 KiB, mean read 3,072 bytes) 16 slots carry about 77 Gb/s of RDMA reads,
+while the mix asks for 93 Gb/s at a push rate of 240 Gb/s, so the slots set
+``pull_gbps``. The workload run confirms it: at 16 slots it keeps 15.82 of
+the 16 slots busy over its window and pulls 78.7 Gb/s, while at 32 slots the
+same traffic keeps 17.97 busy and pulls 87.6 Gb/s. At 32 slots the mix sets
+``pull_gbps``, and only a run that offers WRITEs alone shows the slots' rate.
 
 Credit pipeline
 ---------------

@@ -194,20 +194,25 @@ and adds no register.
 Read slots (``read_slots``)
 ---------------------------
 
-``READ_SLOTS`` flop slots (16 to 48, planned 32), each holding one RDMA read
-from when it is cut until its completion.
+``READ_SLOTS`` flop slots (16 to 48; 16 in the block, 32 in the derivative),
+each holding one RDMA read from when it is cut until its completion.
+Peafowl-SMBD plan, Read-slot budget, gives the slot period that follows.
 
-- ``rdseg``: taken into the lowest free slot, which becomes pending.
+- ``rdseg``: taken into the lowest free slot, which becomes pending, in any
+  cycle in which a slot is free. Its work request starts on ``xport_wr_*``
+  four cycles after it is taken at the earliest.
 - ``rdwr``: pending slots are offered in the order in which they were filled.
   The transfer is the issue of the work request; the slot becomes issued.
 - ``rdcpl``: a strobe from the completion unit. It matches when the slot is
-  issued and holds that request id. A match frees the slot; an error or a
+  issued and holds that request id. A match frees the slot three cycles
+  after the completion is taken on ``xport_cpl_*``; an error or a
   byte count that differs from the slot's length marks the request failed. A
   completion that does not match gives a ``rdcpl_stale`` strobe.
 - ``write_done``: a WRITE is done when its final segment has been issued and no
   slot holds it any longer. The slot of the completion that finishes it stays
-  held until ``write_done`` is taken, so the completion backlog never exceeds
-  the slot count. ``write_done_error`` is 1 when any of its reads
+  held until the WRITE moves into the ``write_done`` register, one cycle later
+  while that register is free, so at most one finished WRITE waits outside
+  the slots and the completion backlog never exceeds the slot count. ``write_done_error`` is 1 when any of its reads
   failed.
 
 Push path (``push_path``)
@@ -250,7 +255,8 @@ has a credit and, for queue 0, ``pcmd`` can be taken.
 
 - Queue 1: ``rdwr``. Queue 0: ``send`` goes ahead of ``wseg``. Queues 0 and 1
   alternate when both can go. Once a queue-0 work request is offered to
-  ``pcmd``, the scheduler keeps it until ``pcmd`` takes it.
+  ``pcmd``, the scheduler keeps it until ``pcmd`` takes it and starts no read
+  meanwhile.
 - The ``wseg``, ``send`` or ``rdwr`` transfer happens in the cycle the work
   request starts, never earlier. Beat 0 and beat 1 follow in the next two
   cycles from registers. For queue 0 the matching ``pcmd`` is pushed in the

@@ -651,6 +651,78 @@ a CONN_CMD (design review M4), a bench that tells a refusal seen only in bit
 66 from one seen in bit 65 (the RTL never sets 66 without 65), and coverage
 and mutants on the patched copy, which the metal-only sign-off runs.
 
+Derivative at 32 read slots
+---------------------------
+
+The bench is fixed for every configuration, so the derivative's additions are
+``derivative/pull_rate_bench.patch``, applied to the build copy after the
+patches of both changes. The patch adds lines only: a pull-rate phase, an
+observing count of the reads in flight, and one counter in the model. No check
+of the bench is taken out or loosened, and the list stays at twelve runs.
+
+The phase runs behind ``test=reset_reads`` with the flag ``+pull_rate`` (or
+alone with ``+test=pull_rate``). It opens eight connections and offers WRITEs
+alone, of 1, 2, 4, 8 or 16 pages of 4 KiB, some in two descriptors cut at a
+page, all at once, which is beyond 200 Gb/s of RDMA reads. The transport
+returns every completion exactly 5,000 cycles after its work request. With a
+fixed round trip the slots refill in bursts, so the rate is taken over whole
+slot periods, from read completion 32 to completion 160 (32 x 4 reads after
+one period of fill). Every RDMA read is checked against the model as in the
+other runs, and each must be 4,096 bytes. The phase fails, and prints no
+figure, when fewer completions arrive within 100,000 cycles, or when the span
+is not whole slot periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``FIGURE pull_rate_gbps``
+     - bytes completed in the span over its cycles; sign-off's goal is at
+       least 200
+   * - ``FIGURE pull_rate_held_cycles``
+     - mean slot period (a read to the next read on the same slot) minus
+       5,000
+   * - ``FIGURE pull_rate_busy_slots``
+     - mean reads in flight over the span
+   * - ``FIGURE busy_slots``
+     - mean reads in flight over the workload's window, printed by the
+       workload run, whose stimulus is unchanged
+
+.. list-table:: Runs of the patch (sign-off design and bench checks, seed 1)
+   :header-rows: 1
+
+   * - copy
+     - ``pull_rate_gbps``
+     - held
+     - busy slots, phase
+     - busy slots, workload
+     - workload ``pull_gbps``
+   * - 16 slots
+     - 104.7
+     - 9.8 cycles
+     - 15.97
+     - 15.82
+     - 78.7
+   * - 32 slots
+     - 209.3
+     - 10.5 cycles
+     - 31.94
+     - 17.97
+     - 87.6
+
+The workload's log is the same line for line with and without the patch, at
+both slot counts, but for the added line. At 32 slots the phase lengthens
+``reset_reads`` from 8,875 to 45,301 cycles, and the twelve runs took about 10
+s together. The longest run is still ``backpressure +seed=2`` (66,751 cycles).
+With every completion 400 cycles late (``+pull_late=400``, outside the list)
+the figure falls to 193.9 Gb/s and sign-off's goal fails; at 20,000 cycles late
+the phase's watchdog fails the run. Not covered: an offer at a fixed rate
+rather than all at once, WRITEs of other sizes in the phase (the workload has
+them), seeds other than 1, host-completion backpressure holding a WRITE's last
+slot, and a slot that is never used (the whole-period check takes the peak
+reads in flight as the slot count).
+
 Four-state run
 --------------
 
