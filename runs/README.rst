@@ -269,11 +269,44 @@ cell area without taps.
      - 0
      - 0 markers
      - 1,114 stand-ins, 2,743 hold buffers, 2 copies
+   * - derivative at 32 read slots, block's settings (`derivative <r32.rst>`_)
+     - placement
+     - +54.1
+     - 0
+     - -8.7
+     - 2 edges (first route of the route stage)
+     - not run
+     - 12,604 cells, 21,438 macros
+   * - derivative, density 0.65 and its own layer reserves (`derivative
+       <r32.rst>`_)
+     - GDS, SIGNOFF PASS, then replaced
+     - +30.0 (sign-off)
+     - 0
+     - +13.9 (sign-off, FF)
+     - 0
+     - 0 markers, DRC 0, LVS clean
+     - 13,931 cells, 21,438 macros
+   * - derivative with port buffers beyond 40 um (`derivative <r32.rst>`_)
+     - GDS, SIGNOFF PASS
+     - +32.5 (sign-off)
+     - 0
+     - +4.6 (sign-off, FF)
+     - 0
+     - 0 markers, DRC 0, LVS clean
+     - 13,872 cells, 21,438 macros
+   * - trial top level on the derivative's views (`derivative <r32.rst>`_)
+     - detailed route and extraction of the top
+     - +36.4 (SS, extracted)
+     - 0
+     - +15.1 (FF, extracted)
+     - 0
+     - 0 markers
+     - 2 copies
 
 Cell area counts standard cells, taps and end caps. The stand-in netlist is a
 scratch design with the real ports and macros and generated logic, used only
 while the units were being written. It is not kept in the repository.
 
 ``signoff.csv`` holds the main figures of the closing runs of the block, of
-its late change and of the metal-only change, written by the sign-off command's ``--record`` option; its
+its late change, of the metal-only change and of the derivative, written by the sign-off command's ``--record`` option; its
 later runs are held to them.

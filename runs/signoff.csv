@@ -54,3 +54,26 @@ peafowl_smbd_metal,setup_slack_ns,0.038733
 peafowl_smbd_metal,synth_cells,52427
 peafowl_smbd_metal,timed_endpoints,80084
 peafowl_smbd_metal,wire_length_um,824373
+peafowl_smbd_r32,bench_busy_slots,17.97
+peafowl_smbd_r32,bench_cycles,42535
+peafowl_smbd_r32,bench_grant_latency_cycles,11
+peafowl_smbd_r32,bench_pull_gbps,87.6
+peafowl_smbd_r32,bench_pull_rate_busy_slots,31.94
+peafowl_smbd_r32,bench_pull_rate_gbps,209.3
+peafowl_smbd_r32,bench_pull_rate_held_cycles,10.5
+peafowl_smbd_r32,bench_pull_rate_reads,128
+peafowl_smbd_r32,bench_push_gbps,240.5
+peafowl_smbd_r32,bench_window_cycles,30014
+peafowl_smbd_r32,cell_area_um2,13872.1
+peafowl_smbd_r32,core_area_um2,77009.3
+peafowl_smbd_r32,die_area_um2,79477
+peafowl_smbd_r32,excepted_endpoints,474
+peafowl_smbd_r32,exceptions,10
+peafowl_smbd_r32,hold_slack_ns,0.004648
+peafowl_smbd_r32,max_delays_ns,1
+peafowl_smbd_r32,period_ns,1
+peafowl_smbd_r32,power_mw,77.6429
+peafowl_smbd_r32,setup_slack_ns,0.032466
+peafowl_smbd_r32,synth_cells,58536
+peafowl_smbd_r32,timed_endpoints,91978
+peafowl_smbd_r32,wire_length_um,910159
