@@ -5,9 +5,11 @@ The derivative (``peafowl_smbd_r32``) is release 1.2's RTL with the late
 change's and the metal-only change's patches and ``READ_SLOTS`` at 32
 (``derivative/read_slots_32_rtl.patch``), laid out by the block's stages in
 the block's floorplan, outline, pins, power grid and spare lattice. Its runs
-were made with ``make r32`` at 8 threads, at commit 6579ec5's flow for the
-placement and the routing tries and at commit 89173d7 for the layout that
-was signed off, whose stage hashes follow each setting's value.
+were made with ``make r32`` at 8 threads: the placement and the routing
+tries with commit 6579ec5's flow and the settings on the command line, the
+first signed-off layout at commit 89173d7, and the layout that was signed
+off last, with its port buffers, at commit 4cc218e, whose stage hashes
+follow each setting's value.
 
 Synthesis
 ---------

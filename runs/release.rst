@@ -396,3 +396,105 @@ The own checks printed ``0 failed`` on each layout: the floorplan and spare
 checks on the placed and routed base and on the late change's layout, and the
 six checks (equivalence, flow gates, scan shift, four-state, SLVT share, port
 skew) on all three.
+
+Release 1.3
+===========
+
+Release 1.3 adds the derivative at 32 read slots (runs/r32.rst) beside the
+block, whose three databases stay as release 1.2 made them, and the flow's
+stage hashes on what each stage reads (runs/stage_hashes.rst).
+
+One command from an empty build folder
+--------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran once as one command on
+a fresh clone of commit cb725d3 beside the lock, with an empty ``build/``. It
+rebuilt every stage of all four databases from synthesis, wrote their views,
+and ran the four configurations' release runs, each followed by the project's
+own checks on its layout:
+
+.. code-block:: text
+
+   make signoff: every step passed
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 2:10:44
+   Maximum resident set size (kbytes): 14519388
+
+The clone lay beside the lock, so every release run checked the lock (the
+limits and the locked testbench), and each held its figures to
+``runs/signoff.csv`` (record 20, 21, 20 and 25 items passed). The own checks
+printed ``0 failed`` nine times: the floorplan and spare checks on the base,
+the late change and the derivative, and the six checks on all four layouts.
+
+The clone's final DEFs and GDS files of the base, the late change and the
+metal-only change are byte for byte those of release 1.2's closing runs, and
+the derivative's are byte for byte those of its closing run. Since commit
+cb725d3 only documents have changed.
+
+A local run of continuous integration (``.ci/run`` on a fresh clone of
+cb725d3 with an empty ``HOME`` and an empty ``build/``) passed 25 steps, 0
+failed, in 16.6 minutes, beside the release run's first stages.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS peafowl_smbd: 30 passed; not applicable: frozen, antenna, levels, faults
+   pass  share of changed instances: 1.40% against 2%
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 255 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS peafowl_smbd_eco: 31 passed; not applicable: antenna, levels, faults
+   pass  share of changed instances: 0.00% against 0%
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 223 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS peafowl_smbd_metal: 31 passed; not applicable: antenna, levels, faults
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 247 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS peafowl_smbd_r32: 31 passed; not applicable: antenna, levels, faults
+
+Derivative
+~~~~~~~~~~
+
+.. code-block:: text
+
+   PASS  rebuilt      1 of 1 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 53 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 79 s
+   PASS  design       14 of 14 items passed, 168 s
+   PASS  frozen       4 of 4 items passed, 247 s
+   PASS  lvs          7 of 7 items passed, 412 s
+   PASS  parasitics   3 of 3 items passed, 545 s
+   PASS  electrical   13 of 13 items passed, 545 s
+   PASS  slack        42 of 42 items passed, 550 s
+   PASS  corners      11 of 11 items passed, 550 s
+   PASS  equiv        6 of 6 items passed, 563 s
+   PASS  placement    4 of 4 items passed, 572 s
+   PASS  grid         7 of 7 items passed, 582 s
+   PASS  coverage     3 of 3 items passed, 635 s
+   PASS  crossings    5 of 5 items passed, 689 s
+   PASS  bench        16 of 16 items passed, 696 s
+   PASS  rtl          6 of 6 items passed, 733 s
+   PASS  power        4 of 4 items passed, 803 s
+   PASS  macros       15 of 15 items passed, 824 s
+   PASS  ir           2 of 2 items passed, 986 s
+   PASS  gatesim      24 of 24 items passed, 1111 s
+   PASS  routing      5 of 5 items passed, 1447 s
+   PASS  drc          3 of 3 items passed, 1772 s
+   PASS  mutants      2 of 2 items passed, 1867 s
+   PASS  exceptions   3 of 3 items passed, 1888 s
+   PASS  constrained  19 of 19 items passed, 1888 s
+   PASS  clocks       16 of 16 items passed, 1888 s
+   PASS  sdc          23 of 23 items passed, 1889 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS peafowl_smbd_r32: 31 passed; not applicable: antenna, levels, faults

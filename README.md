@@ -52,8 +52,20 @@ Release 1.2's closing runs, each SIGNOFF PASS: the base on the layout that
 change on the layout that `make eco` makes from it (runs/eco.rst), and the
 metal-only change, under `signoff/peafowl_smbd_metal.toml` with
 `base_layers` and `clock_tree` frozen, on the layout that `make metal` makes
-from the late change's (runs/metal.rst). The release check of 1.3 is in
-runs/release.rst.
+from the late change's (runs/metal.rst).
+
+The release check was `make signoff SIGNOFF_FLAGS=--release`, run once as one
+command on a fresh clone of commit cb725d3 beside the lock with an empty
+`build/`: it rebuilt every stage of all four databases, wrote their views,
+and the four configurations' release runs gave SIGNOFF PASS (base 30 passed,
+late change 31, metal-only change 31, derivative 31), each with the lock
+checked and its figures held to `runs/signoff.csv`, with the own checks 0
+failed on every layout, in 2 hours 11 minutes (`runs/release.rst`). The
+base's, late change's and metal-only change's final DEFs and GDS files are
+byte for byte release 1.2's, and the derivative's those of its closing run.
+A local run of continuous integration on a fresh clone of the same commit
+passed 25 steps, 0 failed. Release 1.3 is the commit that carries this
+README; since commit cb725d3 only documents have changed.
 
 ## Targets
 
