@@ -222,6 +222,9 @@ $(ECO_FINAL)/$(DESIGN).png: $(ECO_FINAL)/$(DESIGN).def scripts/picture.py
 # the derivative at 32 read slots
 -include derivative/derivative.mk
 
+# the workload over a long window at 16 and 32 read slots, outside CI and sign-off
+-include tools/long_workload.mk
+
 # continuous integration, the README's test command
 .PHONY: ci
 ci:
