@@ -225,6 +225,9 @@ $(ECO_FINAL)/$(DESIGN).png: $(ECO_FINAL)/$(DESIGN).def scripts/picture.py
 # the workload over a long window at 16 and 32 read slots, outside CI and sign-off
 -include tools/long_workload.mk
 
+# readings of a derivative layout: slot fields, clock depth, hold cells, staging channel
+-include tools/reading.mk
+
 # continuous integration, the README's test command
 .PHONY: ci
 ci:
