@@ -7,22 +7,31 @@ R32_PATCHES ?= $(METAL_PATCHES) derivative/read_slots_32_rtl.patch derivative/pu
 R32_RTL_FILES = $(addprefix $(R32_BUILD)/src/,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(R32_BUILD)/src/design.json))
 R32_SETTINGS = BUILD=$(R32_BUILD) READ_SLOTS=$(R32_SLOTS) RTL_FILES="$(R32_RTL_FILES)" \
   PLACE_DENSITY=$(R32_PLACE_DENSITY) ROUTE_LAYER_ADJUSTMENTS="$(R32_ROUTE_LAYER_ADJUSTMENTS)" \
-  PORT_BUFFER_REACH=$(R32_PORT_BUFFER_REACH)
+  PORT_BUFFER_REACH=$(R32_PORT_BUFFER_REACH) SLOT_ARRAY_REGION="$(R32_SLOT_ARRAY_REGION)" \
+  SCAN_GATE_GROUPS="$(R32_SCAN_GATE_GROUPS)"
 
-# The derivative fills 59.6% of the L's core when placed, against 56.9% for the block, so the
-# density target keeps the block's headroom over it (0.62 / 0.569 x 0.596), which leaves the
-# routability-driven placement room to spread the staging channel. The channel's north-south
-# buses then overflowed the last global route by one track on M2, M3 or M7 at the M5 straps' via
-# columns, with M2 at 21%, M5 at 17% and M7 at 15% of their tracks over the die, so those layers
-# and M3 keep smaller reserves.
+# The derivative fills 59.5% of the L's core when placed, against 56.9% for the block, so the
+# density target keeps the block's headroom over it (0.62 / 0.569 x 0.595 = 0.65). Its layer
+# reserves are the block's: with the slot array and the grouped chains the last global route ends
+# without overflow at them (runs/r32_fix.rst).
 R32_PLACE_DENSITY := 0.65
-R32_ROUTE_LAYER_ADJUSTMENTS := M2 0.35 M3 0.1 M4 0.25 M5 0.1 M6 0.1 M7 0.05
+R32_ROUTE_LAYER_ADJUSTMENTS ?= $(ROUTE_LAYER_ADJUSTMENTS)
 
-# Nine in ten of the block's port buffers lie within 7.8 um of their pin. In the derivative, repair
-# buffers 84 to 93 um from three smb_req_data pins stood in for port buffers, and the timing models
-# read those pins up to 5.7 ps optimistic against flat timing, so such a buffer counts only within
-# 40 um and the port otherwise gets its own buffer at the pin. At 20 um the 70 added buffers left one
-# edge of the last global route over capacity.
+# The read slots' registers, clock gates and readers are placed first inside these boxes, in um:
+# between credit bank 1 and descriptor bank 0 below the notch floor's pin strip, beside descriptor
+# bank 0, and over the descriptor banks (doc/floorplan.rst, Derivative at 32 read slots). The
+# region is removed before the incremental placement. The chains keep every flop behind one clock
+# gate together, where location order chained one bit across the slots' gated trees and 2,230 slot
+# scan inputs took the route stage's hold cells (runs/r32_reading.rst).
+R32_SLOT_ARRAY_REGION ?= 217.0 40.1 251.4 102.5 238.2 2.2 251.4 40.1 251.4 90.5 343.3 102.5
+R32_SCAN_GATE_GROUPS ?= *
+
+# Nine in ten of the block's port buffers lie within 7.8 um of their pin. In release 1.3's layout,
+# repair buffers 84 to 93 um from three smb_req_data pins stood in for port buffers, and the timing
+# models read those pins up to 5.7 ps optimistic against flat timing, so such a buffer counts only
+# within 40 um and the port otherwise gets its own buffer at the pin. The closing layout's
+# clock-tree log still puts 49 of its 1,019 port buffers at pins whose repair buffer lay beyond
+# 40 um (the block's: 0 of 1,025).
 R32_PORT_BUFFER_REACH := 40
 
 # The outline is the block's, fixed at 53% starting utilization for die cost, and is kept for pin
@@ -74,3 +83,22 @@ r32-trial: r32-views
 r32-correlation: r32-trial
 	$(MAKE) --no-print-directory correlation CORRELATION=build/correlation_r32 CORRELATION_VIEWS=$(R32_BUILD)/views \
 	  CORRELATION_TOP=build/trial_r32/final
+
+# The slot array tried at 16 slots for the block's next tape-out: the metal-only change's sources
+# with the block's settings and a region sized for 16 slots, through synthesis and the route stage,
+# whose last global route is read before detailed routing, in a build folder of its own. The
+# released block is not changed.
+R16_BUILD ?= build/$(DESIGN)_r16_array
+R16_RTL_FILES = $(addprefix $(R16_BUILD)/src/,$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(R16_BUILD)/src/design.json))
+R16_SLOT_ARRAY_REGION ?= 217.0 60.0 251.4 102.5 251.4 90.5 300.0 102.5
+R16_SCAN_GATE_GROUPS ?= $(R32_SCAN_GATE_GROUPS)
+R16_SETTINGS = BUILD=$(R16_BUILD) RTL_FILES="$(R16_RTL_FILES)" SLOT_ARRAY_REGION="$(R16_SLOT_ARRAY_REGION)" \
+  SCAN_GATE_GROUPS="$(R16_SCAN_GATE_GROUPS)"
+
+.PHONY: r16-array r16-array-src
+
+r16-array-src:
+	$(MAKE) --no-print-directory eco-src ECO_BUILD=$(R16_BUILD) ECO_PATCHES="$(METAL_PATCHES)"
+
+r16-array: r16-array-src
+	$(MAKE) --no-print-directory route $(R16_SETTINGS)

@@ -55,6 +55,9 @@ export SRAM_GRID_HALO = 1.08
 
 # scan
 export SCAN_CHAINS = 16
+# scan hops follow the band's order; flops named by this pattern follow the others behind their
+# clock gate instead (flow/scan_stitch.tcl): none in the block
+export SCAN_GATE_GROUPS =
 export SCAN_FLOP = SDFHx1_ASAP7_75t_R
 export LOCKUP_LATCH = DLLx1_ASAP7_75t_R
 
@@ -62,6 +65,10 @@ export LOCKUP_LATCH = DLLx1_ASAP7_75t_R
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
+# slot array region, boxes in um (x0 y0 x1 y1 ...): none in the block (doc/floorplan.rst)
+export SLOT_ARRAY_REGION =
+export SLOT_ARRAY_CELLS = u_read_slots.*
+export SLOT_ARRAY_REGISTERS = u_read_slots.g_slot*.fields*
 
 # clock tree: a BUFx12 tree estimated on M5, skew held to what the port registers allow
 export MIN_CLOCK_LAYER = M4

@@ -6,9 +6,21 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# the derivative's slot array keeps its registers, gates and readers within its boxes
+if {$::env(SLOT_ARRAY_REGION) ne ""} {
+  source $::env(FLOW_DIR)/slot_array.tcl
+}
+
 # first global placement, which the chains are stitched from
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# the region forms the array in the first placement only: the incremental placement then settles
+# the units around it with the routes in view, and tree, repair and hold buffers may stand among
+# the slots, which a region would keep out
+if {$::env(SLOT_ARRAY_REGION) ne ""} {
+  odb::dbRegion_destroy [[ord::get_db_block] findRegion slot_array]
+}
 global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # repair: slew, capacitance and fan-out (scan_en gets its buffer tree here), then setup

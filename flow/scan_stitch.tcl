@@ -46,6 +46,39 @@ if {[dict size $domains] > 2 || [llength $core_flops] == 0} {
   error "scan stitch: expected flops on core_clk and hclk only, found [dict keys $domains]"
 }
 
+# Flops named by the SCAN_GATE_GROUPS pattern (the read slots' in the derivative; empty: none)
+# follow the other flops of their clock net (the root's, or one clock gate's) in a band: a group
+# goes in where its first flop stands in the band's order, and every other group runs backwards, so
+# that a scan hop leaves a gated tree once for each group, not once for each flop where the slots'
+# copies of one bit sit side by side behind different gates (runs/r32_fix.rst). Other flops keep
+# the band's order.
+proc gate_groups {path} {
+  set groups [dict create]
+  foreach flop $path {
+    set inst [lindex $flop 2]
+    if {[string match $::env(SCAN_GATE_GROUPS) [$inst getName]]} {
+      dict lappend groups [[$inst findITerm CLK] getNet] $flop
+    }
+  }
+  set ordered {}
+  set done [dict create]
+  set backwards 0
+  foreach flop $path {
+    set inst [lindex $flop 2]
+    if {![string match $::env(SCAN_GATE_GROUPS) [$inst getName]]} {
+      lappend ordered $flop
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {[dict exists $done $net]} continue
+    dict set done $net 1
+    set members [dict get $groups $net]
+    lappend ordered {*}[expr {$backwards ? [lreverse $members] : $members}]
+    set backwards [expr {!$backwards}]
+  }
+  return $ordered
+}
+
 # equal lengths: the first chains take one flop more where the count does not divide
 set total [expr {[llength $core_flops] + [llength $fabric_flops]}]
 set lengths {}
@@ -69,7 +102,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set half [expr {[llength $band] / 2}]
   set up [lsort -real -index 1 [lrange $band 0 [expr {$half - 1}]]]
   set down [lsort -real -decreasing -index 1 [lrange $band $half end]]
-  lappend chains [list $fabric_part [concat $up $down]]
+  set path [concat $up $down]
+  if {$::env(SCAN_GATE_GROUPS) ne ""} {
+    set path [gate_groups $path]
+  }
+  lappend chains [list $fabric_part $path]
 }
 
 # a synchronizer's first stage never ends a chain

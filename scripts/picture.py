@@ -714,7 +714,12 @@ def draw(args):
     if spare_boxes:
         write("Spare cells", heading, space=4)
         write(f"a square each: black free ({len(spare_boxes) - len(used):,}),")
-        write(f"red joined by a change ({len(used):,})")
+        write(f"red joined by a change ({len(used):,});")
+        # the array's groups (spare_g*) and the cluster that the clock-tree stage adds (spare_cc_*)
+        array = sum(1 for name in spare_boxes if name.startswith("spare_g"))
+        cluster = sum(1 for name in spare_boxes if name.startswith("spare_cc_"))
+        write(f"array {array:,}, cluster {cluster:,}" +
+              (f", other {len(spare_boxes) - array - cluster:,}" if len(spare_boxes) > array + cluster else ""))
         y += 14
     write("Macros", heading, space=4)
     write("outlined in the colour of their unit,")

@@ -110,9 +110,23 @@ def hold_table(args):
 
 def hold_row(args, item, mode, hold_masters):
     launch, capture, hold_delay, hold_cells, endpoint = split_path(item, hold_masters)
+    adjust = item["adjust"]
+    if "/" not in item["end"] and launch is not None and capture is None:
+        # an output port: its hold check is against the output delay, with no capture register
+        # inside the block, so the path is listed on its own cause and not split into skew and data
+        if "output external delay" not in adjust:
+            raise ReadingError(f"no output external delay on the path to {item['end']}")
+        # the output delay's clock follows the tree to its reference register's clock pin
+        reference = item["capture"][-1][1] if item["capture"] else launch
+        data = item["arrival"] - launch
+        return {"mode": mode, "endpoint": item["end"], "unit": "ports", "group": "port " + item["end"],
+                "start": group_name(item["start"]), "launch": launch, "capture": reference,
+                "skew": reference - launch,
+                "data": data, "hold_delay": hold_delay, "hold_cells": hold_cells, "bare": data - hold_delay,
+                "need": -adjust["output external delay"], "without": item["slack"] - hold_delay,
+                "slack": item["slack"], "cause": "output port"}
     if launch is None or capture is None:
         raise ReadingError(f"no launch or capture clock time on the path to {item['end']}")
-    adjust = item["adjust"]
     if "library hold time" not in adjust:
         raise ReadingError(f"no library hold time on the path to {item['end']}")
     skew = capture - launch

@@ -509,6 +509,16 @@ def slot_trees(layout, slots, out):
         depth = collections.Counter(len(s[2]) for s in sinks)
         rows.append((slot, layout.um(gate), len(field_sinks), len(others), box_of(points), centroid(points),
                      len(buffers), min(depth), max(depth), wire))
+    # the other gated trees (push path, SRAM wrappers, queues), counted apart from the slots'
+    slot_gates = {register(layout, f"u_read_slots.g_slot[{slot}].u_gate.u_cell") for slot in range(slots)}
+    other_gates = sorted(inst for inst, master in layout.master.items()
+                         if GATE_MASTERS.match(master) and inst not in slot_gates)
+    other_buffers = set()
+    for gate in other_gates:
+        for net in layout.outputs[gate]:
+            other_buffers |= {p for s in clock_walk(layout, net) for p in s[2]}
+    with open(os.path.join(out, "other_gated_trees.txt"), "w") as handle:
+        handle.write(f"other gated trees: {len(other_gates)} gates, {len(other_buffers)} buffers below them\n")
     with open(os.path.join(out, "slot_trees.csv"), "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["slot", "gate_x", "gate_y", "field_sinks", "other_sinks", "x0", "y0", "x1", "y1",
@@ -622,6 +632,8 @@ def main():
     parser.add_argument("--block", help="build folder of the block, whose clock tree is read beside")
     parser.add_argument("--slots", type=int, default=32)
     parser.add_argument("--lef", nargs="+", default=os.environ.get("LEF_FILES", "").split())
+    parser.add_argument("--stage", choices=("route", "cts"), default="route",
+                        help="stage whose DEF is read; at cts the route stage's hold cells are not read")
     args = parser.parse_args()
     if not args.lef:
         raise ReadingError("no LEF file given (--lef or LEF_FILES)")
@@ -629,12 +641,12 @@ def main():
 
     directions = read_lef_directions(args.lef)
 
-    route_def = os.path.join(args.build, "route", f"{DESIGN}.def")
+    route_def = os.path.join(args.build, args.stage, f"{DESIGN}.def")
     cts_def = os.path.join(args.build, "cts", f"{DESIGN}.def")
     for path in (route_def, cts_def):
         if not os.path.isfile(path):
             raise ReadingError(f"missing {path}")
-    layout = Layout(route_def, wires=True)
+    layout = Layout(route_def, wires=args.stage == "route")
     layout.finish(directions)
     index_bases(layout)
 
@@ -642,8 +654,9 @@ def main():
     table = field_table(rows, args.out)
     trees = slot_trees(layout, args.slots, args.out)
     clock_depth(layout, args.out, "layout")
-    hold_buffers(layout, cts_def, args.out)
-    write_summary(args.out, table, trees, "route stage")
+    if args.stage == "route":
+        hold_buffers(layout, cts_def, args.out)
+    write_summary(args.out, table, trees, f"{args.stage} stage")
 
     if args.block:
         block_def = os.path.join(args.block, "route", f"{DESIGN}.def")
