@@ -470,7 +470,67 @@ findings, and one taken from its own work, are below.
        own across the die, so the derivative's tree doubles and its hold
        buffers rise by half.
      - low
-     - listed; the layout closes with a density target and layer reserves of
-       its own
-     - runs/r32.rst (Clock tree, Routing)
+     - release 1.3: listed, and closed with a density target and layer
+       reserves of its own; release 1.4: the slot array is placed first in a
+       region and the chains keep each gate's flops together (S1 to S5)
+     - runs/r32.rst (Clock tree, Routing); runs/r32_fix.rst
+
+Slot array of release 1.4
+-------------------------
+
+The plan of release 1.4 (the derivative's clock tree, hold buffers and routing
+margin recovered at their cause) was read for faults before it was filed. Its
+five findings were folded into the plan; each is below with the run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 26 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A fix judged at the first global route would not see the failure:
+       release 1.3's failing tries were clean there and overflowed after the
+       route stage's hold repair.
+     - high
+     - every try is judged at the route stage's last global route, with that
+       stage's hold-buffer count
+     - runs/r32_fix.rst (Runs: first and last global route of each try; try
+       d left 7 and 27 edges over, s2 5 and 0)
+   * - S2
+     - The fields' readers were misstated: every field goes to the issue
+       multiplexer, ``length`` also to the completion's slot multiplexer and
+       ``id`` to every slot's compare and the report chain, so a gate split
+       by reader separates nothing.
+     - medium
+     - no gate split; the region holds the whole cone that reads the field
+       registers
+     - runs/r32_reading.rst (Slot fields); ``flow/slot_array.tcl`` (4,088
+       reader cells)
+   * - S3
+     - A cluster for each slot stretches each bit's write fan-out and
+       multiplexer over 32 clusters, about 90 mm more signal wire against 38
+       mm of excess tree wire.
+     - medium
+     - a compact array that stays bit-sliced; placement options judged by
+       clock and signal wire together
+     - runs/r32_fix.rst (tree wire of each try; signal wire of the closing
+       layout against release 1.3 and the block)
+   * - S4
+     - Sink clustering (20 sinks, 20 um) is already on, and letting the tree
+       copy the slot gates was tried in release 1.3, so neither is an
+       attempt.
+     - low
+     - neither counted; the attempts are the region, its boxes and timing,
+       and the grouped chains
+     - runs/r32_fix.rst (Runs)
+   * - S5
+     - Hold aims in absolute counts would not follow the added registers.
+     - low
+     - the aims are counts per ``core_clk`` sink against the block's
+     - runs/r32_fix.rst (Against the aims)
 

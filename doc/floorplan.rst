@@ -595,31 +595,59 @@ Placement and routing
 ~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's 6,100 added cells fill 59.5% of the L's core when placed,
-against 56.9% for the block. The read slots' 32 x 174 field registers land
-where the block's 16 x 174 stood, in the east arm over the descriptor banks,
-and beyond it along the south edge under the push banks and west into the
-credit channel. Each slot's registers sit behind their own clock gate and
-spread over most of the die's width (x 30 to 305 um against 135 to 295 um in
-the block), so the 32 gated trees take 2,000 of the tree's 2,700 buffers and
-the tree's latency grows by about 60 ps (runs/r32.rst).
+against 56.9% for the block, and the density target keeps the block's headroom
+over that figure (0.65). The layer reserves are the block's.
 
-At the block's density target (0.62) the placer had no room left over the
-derivative's 59.5%, and the staging channel's centre, where the eight banks'
-buses cross, overflowed global routing by one or two tracks. The density
-target keeps the block's headroom (0.65), and the layers that carry the
-channel's buses with most room over the die keep smaller reserves (M2 0.35,
-M3 0.1, M5 0.1, M7 0.05), which leaves the last global route without overflow
-(runs/r32.rst has the maps of each try). A port whose only load is a repair buffer more
-than 40 um inside gets its own buffer at the pin (``PORT_BUFFER_REACH``), so
-that the timing models see no long wire behind a pin (runs/r32.rst, Port
-buffers).
+Left to itself, the placer lays the read slots out by bit: each bit's 32
+copies and its issue multiplexer sit together, but the 174 slices scatter over
+the south half of the die, so each slot's gated tree spans 253 to 266 um and
+the 32 slot trees take 1,475 buffers (runs/r32_reading.rst). Release 1.4
+places the array first inside a region of three boxes (``SLOT_ARRAY_REGION``
+in ``derivative/derivative.mk``, ``flow/slot_array.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - box, um
+     - where
+   * - (217.0, 40.1) to (251.4, 102.5)
+     - between credit bank 1 and descriptor bank 0, 10 um below the notch
+       floor, whose pin strip keeps the write scheduler's output registers
+       under their ``xport_wr_data`` pins, and 8 um east of credit bank 1's
+       halo
+   * - (238.2, 2.2) to (251.4, 40.1)
+     - beside descriptor bank 0, east of the request table's banks
+   * - (251.4, 90.5) to (343.3, 102.5)
+     - over the descriptor banks
+
+The region holds the unit's named cells, the gates on the field registers'
+data pins and the whole cone that reads the field registers up to the next
+registers, 2,788.5 um2 in 3,749.6 um2 (74.4%). It is removed after the first
+global placement and the scan stitch: a fence that stays moves the units that
+live in the east arm (the descriptor unit's, the request table's and the
+credit unit's logic) west of the credit banks or up to the notch's west face,
+and their nets then cross the credit banks' column, which M2 and M4 pass only
+over the banks (5 um), under them (22 um) or at the notch's corner; the
+incremental placement lets them settle back with the routes in view, and lets
+tree, repair and hold buffers stand among the slots. Each slot's registers
+then span about 133 by 88 um. The chains keep the flops behind one clock gate
+together within each band (``SCAN_GATE_GROUPS``), where location order chained
+one bit across the slots' gated trees. runs/r32_fix.rst gives every try, with
+the route stage's first and last global route of each.
+
+A port whose only load is a repair buffer more than 40 um inside gets its own
+buffer at the pin (``PORT_BUFFER_REACH``), so that the timing models see no
+long wire behind a pin (runs/r32.rst, Port buffers); the closing layout still
+has 49 such pins.
 
 Spare array
 ~~~~~~~~~~~
 
-The lattice is kept: 108 groups and 1,329 cells are 1.68% of the
-derivative's 79,132 placed standard cells (1.54% of the 86,394 routed ones,
-which include the hold buffers), inside the 1.5% to 2% that the array is
-sized for, with the same reach. The detour that a gate at full reach adds
+The lattice is kept: 108 groups and 1,329 cells are 1.69% of the
+derivative's 78,818 placed standard cells (1.73% of the 76,604 routed ones,
+taps and fill aside; release 1.3: 1.68% of 79,132 and 1.54% of 86,394), inside the
+1.5% to 2% that the array is sized for, with the same reach. The clock-tree
+stage adds the spare cluster's 58 cells (``spare_cc_*``), which the pictures
+count beside the array's 1,329. The detour that a gate at full reach adds
 (76.8 ps at SS) is set against the derivative's own unit slacks in
 runs/r32.rst.

@@ -302,6 +302,50 @@ cell area without taps.
      - 0
      - 0 markers
      - 2 copies
+   * - derivative, slot array tries a to s1 (`slot array <r32_fix.rst>`_)
+     - route stage's last global route (detailed route for none)
+     - +34.1 to +69.0 (placed)
+     - 0
+     - --
+     - 1 to 419 edges (first routes of tries a, n1 and n2, stopped there: 8,584, 93,363 and 42,205)
+     - not run
+     - 2,788.5 um2 of slot-array cells in 3,573 to 5,161 um2
+   * - derivative, slot array lifted before the incremental placement and
+       grouped chains, the block's reserves (`slot array <r32_fix.rst>`_)
+     - GDS, SIGNOFF PASS
+     - +27.9 (sign-off)
+     - 0
+     - +13.1 (sign-off, FF)
+     - 0 (first route of the route stage: 5 edges)
+     - 0 markers, DRC 0, LVS clean
+     - 13,217 cells, 21,438 macros
+   * - the same fix at 16 slots, metal-only change's sources (`slot array
+       <r32_fix.rst>`_)
+     - route stage, detailed route
+     - --
+     - --
+     - --
+     - 0 (without the fix: 3, stopped)
+     - not read
+     - 2,045.2 um2 of region
+   * - trial top level on the derivative's release 1.4 views (`slot array
+       <r32_fix.rst>`_)
+     - detailed route and extraction of the top
+     - +26.7 (SS, extracted)
+     - 0
+     - +19.3 (FF, extracted)
+     - 0
+     - 0 markers
+     - 2 copies; correlation: 8 paths beyond the 20 ps pessimism bar
+   * - workload over 300,000 cycles, 16 and 32 slots, seeds 1 to 10
+       (`long workload <long_workload.rst>`_)
+     - simulation
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 16 slots: WRITE queue full at every seed, push 174.9 to 234.7 Gb/s
 
 Cell area counts standard cells, taps and end caps. The stand-in netlist is a
 scratch design with the real ports and macros and generated logic, used only

@@ -1,6 +1,12 @@
 Derivative at 32 read slots
 ===========================
 
+This is release 1.3's record. Release 1.4 replaced the layout: the reading of
+this one is in runs/r32_reading.rst and the fix, its tries and its sign-off
+in runs/r32_fix.rst. The reading counted the clock tree's path depth at 7 to 9
+levels (the clock-tree log's CTS-0102 agrees), not 9 to 10 as the table
+below gives.
+
 The derivative (``peafowl_smbd_r32``) is release 1.2's RTL with the late
 change's and the metal-only change's patches and ``READ_SLOTS`` at 32
 (``derivative/read_slots_32_rtl.patch``), laid out by the block's stages in

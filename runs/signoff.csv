@@ -64,16 +64,16 @@ peafowl_smbd_r32,bench_pull_rate_held_cycles,10.5
 peafowl_smbd_r32,bench_pull_rate_reads,128
 peafowl_smbd_r32,bench_push_gbps,240.5
 peafowl_smbd_r32,bench_window_cycles,30014
-peafowl_smbd_r32,cell_area_um2,13872.1
+peafowl_smbd_r32,cell_area_um2,13217.4
 peafowl_smbd_r32,core_area_um2,77009.3
 peafowl_smbd_r32,die_area_um2,79477
 peafowl_smbd_r32,excepted_endpoints,474
 peafowl_smbd_r32,exceptions,10
-peafowl_smbd_r32,hold_slack_ns,0.004648
+peafowl_smbd_r32,hold_slack_ns,0.01306
 peafowl_smbd_r32,max_delays_ns,1
 peafowl_smbd_r32,period_ns,1
-peafowl_smbd_r32,power_mw,77.6429
-peafowl_smbd_r32,setup_slack_ns,0.032466
+peafowl_smbd_r32,power_mw,77.5343
+peafowl_smbd_r32,setup_slack_ns,0.027898
 peafowl_smbd_r32,synth_cells,58536
 peafowl_smbd_r32,timed_endpoints,91978
-peafowl_smbd_r32,wire_length_um,910159
+peafowl_smbd_r32,wire_length_um,928738

@@ -17,33 +17,45 @@ The picture is the routed layout of release 1.2's base, drawn by
 `scripts/picture.py` with the supply and signal wires left out: the macros by
 instance name, the cells coloured by unit, the pins by edge, and each spare
 cell as a square, black while free and red once a change has joined it.
+The legend counts the spare array's 1,329 cells and the cluster of 58 that
+the clock-tree stage adds beside the credit check (`spare_cc_*`) apart;
+release 1.3's picture of the derivative gave their sum, 1,387.
 `runs/eco_routed.png` is the late change's layout, `runs/metal_routed.png`
 the metal-only change's, `runs/r32_routed.png` the derivative's, and
 `runs/trial_routed.png` and `runs/trial_r32_routed.png` the trial top level
 with two copies of the metal-only change and of the derivative (below).
 
-**Status: release 1.3, signed off.** Release 1.3 adds the derivative at 32
-read slots beside the released block, which stays as it is. The derivative is
-release 1.2's RTL with both changes' patches and `READ_SLOTS` at 32, applied
-to a build copy (`derivative/`), synthesized and laid out again by the
-block's stages in the block's floorplan, outline, pins, power grid and spare
-lattice (doc/floorplan.rst, Derivative at 32 read slots; runs/r32.rst). Its
-placed paths at SS were read before any change and none lies in the read
-slots, so its RTL differs from the metal-only change's only in the slot
-count. It gave SIGNOFF PASS (30 passed) under its own limits in its closing
-run (`signoff run signoff/peafowl_smbd_r32.toml -j 8 --record` on the layout
-that `make r32` builds from commit 4cc218e), with ports, pins, pin order and
-outline frozen against the metal-only change's layout, and its pull-rate
-phase reads 209.3 Gb/s over four whole slot periods. The project's own
-checks passed on it, 0 failed, and the trial top level routes and meets
-timing with its views at SS, TT and FF, with every boundary path of the
-models within the bar.
+**Status: release 1.4, derivative re-laid out and signed off; release
+check in progress.** Release 1.4 replaces the derivative's layout and
+leaves the released block and its two changes as they are. Release 1.3's
+derivative (`peafowl_smbd_r32`, 32 read slots) had 2,700 clock-tree buffers
+and 13,500 hold buffers for 20,865 registers. Its layout was read before any
+change (runs/r32_reading.rst): placement scattered the read slots' bit slices
+over the die, so each slot's gated tree spanned 260 um, and location-ordered
+scan chains hopped between the slots' gated trees, so half of the route
+stage's hold cells served slot scan inputs for skew. The fix places the
+slots' registers, gates and readers first in a region of the east arm and
+removes it before the incremental placement, and keeps each clock gate's
+flops together in the chains (runs/r32_fix.rst, doc/floorplan.rst). The RTL
+is release 1.3's. The new layout routes at the block's layer reserves with
+no overflow before detailed routing. It has 2,037 tree buffers, 2,016 and
+1,963 hold buffers at the two stages, 13,217 um2 of cells and 77.53 mW, all
+below release 1.3's. It gave SIGNOFF PASS (30 passed) under its own limits
+(`signoff run signoff/peafowl_smbd_r32.toml -j 8 --record` on the layout
+that `make r32` builds from commit 40bfd21), with ports, pins, pin order
+and outline frozen against the metal-only change's layout. The own checks
+passed on it, 0 failed.
 
-The block's three databases are unchanged: with release 1.3's flow, which
-hashes each stage on what it reads (runs/stage_hashes.rst), the base, the
-late change and the metal-only change rebuild to release 1.2's final DEFs
-and GDS byte for byte, so their release 1.2 sign-off (below) stands. A NIC
-whose ports pull under 100 Gb/s of SMB2 WRITE data takes the metal-only
+Three of the plan's aims are missed and listed below: tree buffers (2,037
+against 1,881), levels (7 to 9 against the block's 6 to 8) and setup
+(+27.9 ps against release 1.3's +32.5 ps). The correlation of its new views
+fails on eight paths that are pessimistic by 20.2 to 21.5 ps against the
+20 ps bar. The same fix at 16 slots (`make r16-array`) would save the
+block's next tape-out about 280 tree buffers and 4,300 and 3,100 hold
+buffers (runs/r32_fix.rst). The block's three databases rebuild to release
+1.2's final DEFs and GDS byte for byte with the new flow (its two new
+settings are empty there), so their release 1.2 sign-off (below) stands. A
+NIC whose ports pull under 100 Gb/s of SMB2 WRITE data takes the metal-only
 change's views; one that must pull at 200 Gb/s takes the derivative's
 (doc/integration.rst, Hand-off views).
 
@@ -54,7 +66,7 @@ metal-only change, under `signoff/peafowl_smbd_metal.toml` with
 `base_layers` and `clock_tree` frozen, on the layout that `make metal` makes
 from the late change's (runs/metal.rst).
 
-The release check was `make signoff SIGNOFF_FLAGS=--release`, run once as one
+Release 1.3's release check was `make signoff SIGNOFF_FLAGS=--release`, run once as one
 command on a fresh clone of commit cb725d3 beside the lock with an empty
 `build/`: it rebuilt every stage of all four databases, wrote their views,
 and the four configurations' release runs gave SIGNOFF PASS (base 30 passed,
@@ -64,8 +76,8 @@ failed on every layout, in 2 hours 11 minutes (`runs/release.rst`). The
 base's, late change's and metal-only change's final DEFs and GDS files are
 byte for byte release 1.2's, and the derivative's those of its closing run.
 A local run of continuous integration on a fresh clone of the same commit
-passed 25 steps, 0 failed. Release 1.3 is the commit that carries this
-README; since commit cb725d3 only documents have changed.
+passed 25 steps, 0 failed. Release 1.4's release check is in
+`runs/release.rst` once it has run.
 
 ## Targets
 
@@ -73,32 +85,36 @@ Figures are from the closing runs. Timing through the SRAMs rests on their
 typical-only Liberty views with a 10% derate, and power and IR drop on their
 Liberty power plus 3 mW each, so those figures are estimates.
 
-| target | limit | base | late change | metal-only change | derivative |
-|---|---|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV, func | 0 ps | +41.0 ps | +38.9 ps | +38.7 ps | +32.5 ps |
-| setup, shift at 5.0 ns | 0 ps | +892.1 ps | +861.9 ps | +860.6 ps | +910.7 ps |
-| hold, SS, TT and FF, both modes | 0 ps | +13.6 ps (FF) | +12.7 ps (FF) | +12.7 ps (FF) | +4.6 ps (FF) |
-| uncertainty, port budgets, derates | as specified | sdc, constrained, exceptions pass | pass | pass | pass |
-| clock slew at typical | 60 ps | 24.2 ps | 24.2 ps | 24.2 ps | 24.8 ps |
-| port-register skew from the mean, func SS (doc/plan.rst, Clocks and modes) | 50 ps `core_clk`, 100 ps `hclk` | 28.9 ps, 2.4 ps | 28.8 ps, 2.6 ps | 28.8 ps, 2.6 ps | 13.6 ps, 5.6 ps |
-| static IR drop per rail, 3 mW per SRAM | 2% | 0.97% VDD, 1.17% VSS | 1.01% VDD, 1.17% VSS | 1.01% VDD, 1.17% VSS | 1.15% VDD, 1.24% VSS |
-| power on the sustained workload | none | 77.3 mW, 55.0 mW in the macros | 77.35 mW | 77.35 mW | 77.64 mW, 54.88 mW in the macros |
-| outline (die area as sign-off reads it) | 79,477 um2 | 79,477 um2 | 79,477 um2, outline, pins and pin order frozen | the same, with base layers and clock tree frozen too | 79,477 um2, outline, pins and pin order frozen against the metal-only change |
-| SLVT share of cells | 32% | 2.4% (final DEF) | 3.3% (final DEF) | 3.3% (final DEF) | 3.0% (final DEF) |
-| scan chains | 16, balanced | 16 chains of 1,128 to 1,129 flops | the same chains | the same chains | 16 chains of 1,313 to 1,314 flops |
-| starting utilization over the L | 53% (the derivative: its own figure) | 52.8% | not changed | not changed | 54.9%, held to its own figure (doc/floorplan.rst) |
-| spare array | 1.5% to 2% of the placed cells, every region within reach | 1,329 cells (1.83%), reach 22.17 um of 23.49, flops 37.77 of 39.15 | every group free, the same reach | 30 gates and 1 flip-flop used (below) | the same 1,329 cells (1.68% of 79,132 placed), the same reach |
-| signal layers | M1 to M7 | routing check passes | passes | passes | passes |
-| global-route overflow before detailed routing | 0 | 0 | incremental route | incremental route | 0 |
-| DRC, LVS, router | no marker | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
-| READ payload on `xport_push_*` | 200 Gb/s | 239.8 Gb/s | 239.8 Gb/s | 239.8 Gb/s | 240.5 Gb/s |
-| grant to first work request | 12 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles |
-| RDMA reads over whole slot periods, WRITEs alone (`pull_rate_gbps`) | 200 Gb/s (derivative) | | | 104.7 Gb/s (bench run of the patch) | 209.3 Gb/s |
-| bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12; 99.6% lines, 99.0% branches; 28 and 18 | 12 of 12; 99.6%, 99.0%; 28 and 18 | 12 of 12 (with the refused-OPEN case); 99.6%; 28 and 18 | 12 of 12 (with the pull-rate phase); 99.6% lines, 99.0% branches; 28 and 18 |
-| size (synthesized cells) | about 50,000 (ceiling 100,000) | 52,365 | 52,567 | 52,427 | 58,536 (setting 118,000) |
-| placed instances changed | under 2% (late change); none (metal-only) | | 1.39% (905 added, 94 removed, 15 resized, 11 moved) | 0 added, removed, resized or moved; 104 nets rerouted | a new layout |
+| target | limit | base | late change | metal-only change | derivative | derivative, release 1.3 |
+|---|---|---|---|---|---|---|
+| setup, SS 0.63 V 100 C, 5% OCV, func | 0 ps | +41.0 ps | +38.9 ps | +38.7 ps | +27.9 ps | +32.5 ps |
+| setup, shift at 5.0 ns | 0 ps | +892.1 ps | +861.9 ps | +860.6 ps | +888.9 ps | +910.7 ps |
+| hold, SS, TT and FF, both modes | 0 ps | +13.6 ps (FF) | +12.7 ps (FF) | +12.7 ps (FF) | +13.1 ps (FF) | +4.6 ps (FF) |
+| uncertainty, port budgets, derates | as specified | sdc, constrained, exceptions pass | pass | pass | pass | pass |
+| clock slew at typical | 60 ps | 24.2 ps | 24.2 ps | 24.2 ps | 24.4 ps | 24.8 ps |
+| port-register skew from the mean, func SS (doc/plan.rst, Clocks and modes) | 50 ps `core_clk`, 100 ps `hclk` | 28.9 ps, 2.4 ps | 28.8 ps, 2.6 ps | 28.8 ps, 2.6 ps | 28.4 ps, 3.0 ps | 13.6 ps, 5.6 ps |
+| static IR drop per rail, 3 mW per SRAM | 2% | 0.97% VDD, 1.17% VSS | 1.01% VDD, 1.17% VSS | 1.01% VDD, 1.17% VSS | 1.57% VDD, 1.65% VSS | 1.15% VDD, 1.24% VSS |
+| power on the sustained workload | none | 77.3 mW, 55.0 mW in the macros | 77.35 mW | 77.35 mW | 77.53 mW, 54.86 mW in the macros | 77.64 mW, 54.88 mW in the macros |
+| outline (die area as sign-off reads it) | 79,477 um2 | 79,477 um2 | 79,477 um2, outline, pins and pin order frozen | the same, with base layers and clock tree frozen too | 79,477 um2, outline, pins and pin order frozen against the metal-only change | 79,477 um2, outline, pins and pin order frozen against the metal-only change |
+| SLVT share of cells | 32% | 2.4% (final DEF) | 3.3% (final DEF) | 3.3% (final DEF) | 4.4% (final DEF) | 3.0% (final DEF) |
+| scan chains | 16, balanced | 16 chains of 1,128 to 1,129 flops | the same chains | the same chains | 16 chains of 1,313 to 1,314 flops, each gate's flops together | 16 chains of 1,313 to 1,314 flops |
+| starting utilization over the L | 53% (the derivative: its own figure) | 52.8% | not changed | not changed | 54.9%, held to its own figure (doc/floorplan.rst) | 54.9%, held to its own figure (doc/floorplan.rst) |
+| spare array | 1.5% to 2% of the placed cells, every region within reach | 1,329 cells (1.83%), reach 22.17 um of 23.49, flops 37.77 of 39.15 | every group free, the same reach | 30 gates and 1 flip-flop used (below) | the same 1,329 cells (1.69% of 78,818 placed), the same reach | the same 1,329 cells (1.68% of 79,132 placed), the same reach |
+| signal layers | M1 to M7 | routing check passes | passes | passes | passes | passes |
+| global-route overflow before detailed routing | 0 | 0 | incremental route | incremental route | 0, at the block's layer reserves | 0 |
+| DRC, LVS, router | no marker | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
+| READ payload on `xport_push_*` | 200 Gb/s | 239.8 Gb/s | 239.8 Gb/s | 239.8 Gb/s | 240.5 Gb/s | 240.5 Gb/s |
+| grant to first work request | 12 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles | 11 cycles |
+| RDMA reads over whole slot periods, WRITEs alone (`pull_rate_gbps`) | 200 Gb/s (derivative) | | | 104.7 Gb/s (bench run of the patch) | 209.3 Gb/s | 209.3 Gb/s |
+| bench, coverage, mutants, gate level | all runs; 90%; 26 of 30 and 14 of 20 | 12 of 12; 99.6% lines, 99.0% branches; 28 and 18 | 12 of 12; 99.6%, 99.0%; 28 and 18 | 12 of 12 (with the refused-OPEN case); 99.6%; 28 and 18 | 12 of 12 (with the pull-rate phase); 99.6% lines, 99.0% branches; 28 and 18 | 12 of 12 (with the pull-rate phase); 99.6% lines, 99.0% branches; 28 and 18 |
+| size (synthesized cells) | about 50,000 (ceiling 100,000) | 52,365 | 52,567 | 52,427 | 58,536 (setting 118,000) | 58,536 (setting 118,000) |
+| placed instances changed | under 2% (late change); none (metal-only) | | 1.39% (905 added, 94 removed, 15 resized, 11 moved) | 0 added, removed, resized or moved; 104 nets rerouted | a new layout | a new layout |
+| `core_clk` tree buffers; path depth; latency at SS | none | 1,467; 6 to 8; 302.8 to 329.1 ps | | | 2,037; 7 to 9; 311.6 to 333.6 ps | 2,700; 7 to 9; 365.6 to 392.6 ps |
+| hold buffers, clock-tree stage; route stage | none | 5,918; 2,468 | | | 2,016; 1,963 | 8,465; 5,041 |
+| routed standard cells (final DEF, taps and fill aside); `cell_area_um2` | none | 72,690; 11,864.9 | | | 76,604; 13,217.4 | 86,394; 13,872.1 |
 
-Every figure is from the closing sign-off run of its column, except the SLVT
+The tree, hold-buffer and cell counts come from each layout's clock-tree and
+route logs and its final DEF (runs/r32_fix.rst). Every other figure is from the closing sign-off run of its column, except the SLVT
 share, scan chains, utilization and the spare array, which come from the own
 checks (`make checks check check-final`, `make check-eco-final`, `make
 r32-checks`) on the same layouts, and the payload, pull-rate and grant
@@ -140,26 +156,43 @@ left, each with its reason:
   bind (15.82 of 16 busy). A NIC that must pull at 200 Gb/s takes the
   derivative, which also needs a transport that frees each queue-1 entry
   well before the read completes (doc/interface.rst, Work requests).
-- At 16 slots the workload's WRITEs ask for about 93 Gb/s of RDMA reads
-  against the 77 Gb/s that the slots carry at its mean read of 3 KiB. A
-  probe outside the project's runs (a changed bench copy, 300,000 cycles,
-  seeds 1 to 3) found that the excess fills the 16-entry WRITE queue after
-  about 97 us, and the request port, READs included, then waits for it: the
-  READ payload fell to 192.5, 234.7 and 194.0 Gb/s. The workload's
+- At 16 slots the workload's WRITEs ask for more RDMA reads than the slots
+  carry (74 to 78 Gb/s with 15.5 to 15.9 of 16 busy). Over 300,000 cycles
+  the 16-entry WRITE queue filled and blocked the request port, READs
+  included, at every seed from 1 to 10, first at 17 to 141 us, and the READ
+  payload fell to 174.9 to 234.7 Gb/s (192.5, 234.7 and 194.0 at seeds 1 to
+  3; `make long-workload`, runs/long_workload.rst). The workload's
   30,000-cycle window ends before that, so its 239.8 Gb/s holds for the
-  window only. The derivative's 32 slots keep up with the mix (17.97 busy).
-  No project run covers the longer window yet.
-- The derivative's clock tree has about 1,200 more buffers than its
-  registers explain, because each read slot's registers sit behind their own
-  clock gate and spread over the die, and its hold buffers rise by half
-  (runs/r32.rst). Its route closes with one try's worth of margin: a change
-  of 16 buffers moved one gcell edge over capacity.
+  window only. With the derivative's 32 slots the queue never filled and the
+  payload held 240.1 to 240.6 Gb/s.
+- The derivative misses three aims of release 1.4's plan (runs/r32_fix.rst,
+  Against the aims): 2,037 tree buffers against 1,881 (the block's count per
+  register plus 10%), path depth 7 to 9 against the block's 6 to 8, and
+  setup +27.9 ps against release 1.3's +32.5 ps. Eleven tries that kept the
+  slot array fenced through placement met the tree aims (1,585 to 1,819
+  buffers, 7 or 8 levels) but left 1 to 27 gcell edges over at the block's
+  layer reserves, around the credit banks and the notch's inner corner; the
+  closing layout lifts the fence before the incremental placement, which
+  closes the route and relaxes the array. The setup loss is an input port's
+  budget counted from the tree's latest registers, now the slots'. Its route
+  closes with margin at the last global route only: the route stage's first
+  global route left 5 edges over, which repair then cleared.
+- The derivative's views fail the correlation on eight paths that are
+  pessimistic by 20.2 to 21.5 ps against the 20 ps bar (setup into
+  `stor_tdata[64]`, `[65]` and `[68]`, hold of `xport_hdr_data[32]`, both
+  copies); no path is beyond the 5 ps optimism bar (worst 3.4 ps). The
+  models' `core_clk` input tables read up to 19.8 ps pessimistic in release
+  1.3 already, for a reason in the model writer that was not found. The bar
+  was not moved.
+- The derivative's IR drop rose to 1.57% on VDD and 1.65% on VSS (release
+  1.3: 1.15% and 1.24%; limit 2%), worst at a hold buffer in the staging
+  channel; its cause was not read.
 - The derivative's own draw of mutants leaves 12 and 19 (besides 95 and
   106), 28 of 30 and 18 of 20 caught: both are argued unobservable from the
   RTL (a send's ring beat that is stored and never read, and a reset write
   of an entry that is always written before it is read), not proved, and
-  no test was added (runs/r32.rst, Sign-off). Its hold slack, +4.6 ps at FF
-  into push bank 0's write data, is the thinnest of the four layouts.
+  no test was added (runs/r32.rst, Sign-off); release 1.4's layout leaves
+  the same four.
 - The pull-rate phase offers every WRITE at once (a backlogged port), in
   multiples of 4 KiB, on seed 1 only; a fixed-rate offer, host-completion
   backpressure on a WRITE's last slot and a slot that is never used are not
@@ -199,9 +232,10 @@ left, each with its reason:
 - The timing models rest on typical-only SRAM views, and the three SPEF
   files hold nearly the same parasitics, because the kit has one set of
   extraction rules. Some `core_clk` input tables of the models read up to
-  20 ps pessimistic for a reason in the model writer that was not found. The
-  worst optimism is 4.4 ps in the metal-only change's models and 4.5 ps in
-  the derivative's, inside the 5 ps bar.
+  20 ps pessimistic for a reason in the model writer that was not found (the
+  derivative's now beyond the bar, above). The worst optimism is 4.4 ps in
+  the metal-only change's models and 3.4 ps in the derivative's, inside the
+  5 ps bar.
 - A top built with OpenROAD's placer reads the block as its bounding box; it
   must cut the abstract's SIZE to the L's west part in its own copy and
   remove its rows under the rest of the L (doc/integration.rst, Layout and
@@ -239,10 +273,11 @@ optimism is 4.4 ps (hold of `smb_req_data[11]`) and the worst pessimism
 19.8 ps.
 
 `make r32-trial` and `make r32-correlation` take the same top, unchanged,
-with two copies of the derivative's views (`runs/trial_r32_routed.png`):
-no overflow, 2,338 of 2,338 pins reached, setup +36.4, +152.7 and +209.8 ps
-and hold +37.0, +27.9 and +15.1 ps at SS, TT and FF, worst optimism 4.5 ps
-and worst pessimism 19.8 ps (runs/r32.rst, Trial and correlation).
+with two copies of the derivative's release 1.4 views
+(`runs/trial_r32_routed.png`): no overflow, 2,338 of 2,338 pins reached,
+setup +26.7, +142.7 and +203.4 ps and hold +56.0, +34.5 and +19.3 ps at SS,
+TT and FF, worst optimism 3.4 ps and worst pessimism 21.5 ps, beyond the
+20 ps bar on eight paths (runs/r32_fix.rst, Trial and correlation).
 
 ## Using it
 
@@ -252,7 +287,10 @@ and worst pessimism 19.8 ps (runs/r32.rst, Trial and correlation).
 | `make` | every stage to GDS, the floorplan check, the hand-off views, the late change, the metal-only change, the derivative and their views |
 | `make signoff` | the whole sign-off of the base, then of the late change, of the metal-only change and of the derivative, each followed by the project's own checks on its layout (`SIGNOFF_FLAGS=--release` for a release) |
 | `make views` | the hand-off views of the base (`make eco-views` for the late change's, `make metal-views` for the metal-only change's, `make r32-views` for the derivative's) |
-| `make r32` | the derivative at 32 read slots: patched sources, synthesis and every stage to GDS in the block's floorplan (`make r32-checks` for its own checks) |
+| `make r32` | the derivative at 32 read slots: patched sources, synthesis and every stage to GDS in the block's floorplan with its slot array and grouped chains (`make r32-checks` for its own checks) |
+| `make r32-reading` | readings of a derivative layout: slot fields and gated trees, clock depth, the route stage's hold cells by endpoint and cause, the staging channel's gcells (`READING_BUILD`, `READING_OUT`) |
+| `make r16-array` | the slot array and grouped chains tried at 16 slots on the metal-only change's sources, through the route stage, in a build folder of its own |
+| `make long-workload` | the workload over 300,000 cycles at 16 and 32 read slots, seeds 1 to 10, outside CI and sign-off |
 | `make eco` | the late change on the signed-off base: patched sources, synthesis, cones, layout, share of changed instances |
 | `make metal` | the metal-only change on the late change's layout, mapped onto spares alone, and the check that no placed instance changed |
 | `make checks` | the project's own checks beside sign-off; `make check`, `make check-final` and `make check-eco-final` hold the floorplan and the spare array |
@@ -284,5 +322,8 @@ scripts, the values of the settings that it reads, or its recipe change.
 | `doc/checks.rst` | the project's own checks beside sign-off |
 | `runs/README.rst` | the run table and a record of each run that decided something |
 | `runs/trial.rst`, `runs/correlation.rst` | the trial top level and the timing models against flat timing |
-| `runs/r32.rst` | the derivative: synthesis, placed paths, clock tree, routing tries, port buffers, unit slacks, sign-off, trial and correlation |
+| `runs/r32.rst` | the derivative of release 1.3: synthesis, placed paths, clock tree, routing tries, port buffers, unit slacks, sign-off, trial and correlation |
+| `runs/r32_reading.rst` | release 1.3's derivative read before any change: slot fields, clock depth, hold cells, staging channel |
+| `runs/r32_fix.rst` | release 1.4's derivative: the slot array and grouped chains, every try, the aims, sign-off, trial and correlation, and the same fix at 16 slots |
+| `runs/long_workload.rst` | the workload over a long window at 16 and 32 read slots |
 | `runs/stage_hashes.rst` | what each stage's hash holds, and the runs that show which edits rerun which stages |
