@@ -4,7 +4,7 @@ Derivative at 32 read slots
 This is release 1.3's record. Release 1.4 replaced the layout: the reading of
 this one is in runs/r32_reading.rst and the fix, its tries and its sign-off
 in runs/r32_fix.rst. The reading counted the clock tree's path depth at 7 to 9
-levels (the clock-tree log's CTS-0102 agrees), not 9 to 10 as the table
+levels (the clock-tree log's path depth agrees), not 9 to 10 as the table
 below gives.
 
 The derivative (``peafowl_smbd_r32``) is release 1.2's RTL with the late

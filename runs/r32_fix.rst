@@ -56,9 +56,11 @@ Runs
 
 ``first`` and ``last`` are the edges over capacity at the route stage's first
 global route (after the clock-tree stage) and at its last one (after repair,
-before detailed routing). ``tree`` is the clock-tree stage's log (CTS-0018,
-CTS-0017, CTS-0901, the last giving latency at SS and tree wire); hold is
-RSZ-0032 of the hold repair in the clock-tree stage and in the route stage.
+before detailed routing). ``tree`` is the clock-tree stage's log (buffers
+created, deepest level, and the summary line with latency at SS and tree
+wire); hold is the count of hold buffers that the hold repair of the
+clock-tree stage and of the route stage inserted. ``tools/logs/r32_fix.txt``
+holds those log lines of the closing layout.
 All runs keep the block's layer reserves (M2 0.4, M3 0.15, M4 0.25, M5 0.2,
 M6 0.1, M7 0.1) and density 0.65 unless the row says otherwise.
 
@@ -281,7 +283,7 @@ The closing layout, read again
    * - other gated trees (288 gates): buffers
      - --
      - 266
-   * - path depth, root to sink (CTS-0102)
+   * - path depth, root to sink (clock-tree log)
      - 7 to 9
      - 7 to 9 (slot fields 8 and 9, push path 7 to 9)
    * - cells added at the route stage; hold cells

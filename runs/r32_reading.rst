@@ -198,7 +198,8 @@ Clock-tree depth
 
 Levels count every buffer and gate from ``core_clk`` to the sink's clock pin.
 The tree builder's own log agrees with the count: path depth 6 to 8 in the
-block and 7 to 9 in the derivative (``cts/cts.log``, CTS-0102).
+block and 7 to 9 in the derivative (the path depth line of ``cts/cts.log``;
+``tools/logs/r32_fix.txt``).
 
 .. list-table:: Levels by sink group (route stage)
    :header-rows: 1
