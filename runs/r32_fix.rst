@@ -111,7 +111,8 @@ M6 0.1, M7 0.1) and density 0.65 unless the row says otherwise.
      - as b2, more
    * - c
      - region's top at y 102.5, leaving the pins a 10 um strip; a box beside
-       descriptor bank 0 (x 238 to 251, y 2 to 40)
+       descriptor bank 0 (x 238 to 251, y 2 to 40); the box over the banks
+       to x 297
      - 69.3%
      - 1,755, 8, 289.8 to 315.0 ps, 51.9 mm
      - 7,446 / 2,315
@@ -119,7 +120,8 @@ M6 0.1, M7 0.1) and density 0.65 unless the row says otherwise.
      - credit channel and strip; 101 of the nets read-slot to read-slot:
        the slots' state and fill-order registers stood outside, at (165, 137)
    * - d
-     - every named cell of the unit joins the region (6,179)
+     - every named cell of the unit joins the region (6,179); the box over
+       the banks to x 320
      - 69.8%
      - 1,819, 8, 286.2 to 312.3 ps, 53.3 mm
      - 7,915 / 3,117
