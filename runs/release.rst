@@ -397,6 +397,60 @@ checks on the placed and routed base and on the late change's layout, and the
 six checks (equivalence, flow gates, scan shift, four-state, SLVT share, port
 skew) on all three.
 
+Release 1.4
+===========
+
+Release 1.4 replaces the derivative's layout with the slot array and the
+grouped chains (runs/r32_fix.rst); the block's three databases stay as
+release 1.2 made them.
+
+One command from an empty build folder
+--------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran once as one command on
+a fresh clone of commit 47204cf beside the lock, with an empty ``build/``. It
+rebuilt every stage of all four databases from synthesis, wrote their views,
+and ran the four configurations' release runs, each followed by the project's
+own checks on its layout:
+
+.. code-block:: text
+
+   make signoff: every step passed
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 2:25:59
+   Maximum resident set size (kbytes): 15873412
+
+The clone lay beside the lock, so every release run checked the lock, and
+each held its figures to ``runs/signoff.csv`` (record 20, 21, 20 and 25 items
+passed; the derivative's against the figures that its closing run of release
+1.4 recorded). The own checks printed ``0 failed`` nine times. A local run of
+continuous integration ran beside its first stages.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS peafowl_smbd: 30 passed; not applicable: frozen, antenna, levels, faults
+   pass  share of changed instances: 1.40% against 2%
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS peafowl_smbd_eco: 31 passed; not applicable: antenna, levels, faults
+   pass  share of changed instances: 0.00% against 0%
+   PASS  frozen       6 of 6 items passed, 278 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS peafowl_smbd_metal: 31 passed; not applicable: antenna, levels, faults
+   PASS  frozen       4 of 4 items passed, 326 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS peafowl_smbd_r32: 31 passed; not applicable: antenna, levels, faults
+
+The clone's final DEFs and GDS files of the base, the late change and the
+metal-only change are byte for byte those of release 1.2's closing runs
+(sha256 of the base's DEF 346ccda5...), and the derivative's DEF and GDS are
+byte for byte those of its closing run of release 1.4 (DEF 9153402e...). Since
+commit 47204cf only documents have changed.
+
+A local run of continuous integration (``.ci/run`` on a fresh clone of
+47204cf with an empty ``HOME`` and an empty ``build/``) passed 25 steps, 0
+failed, in 16.7 minutes.
+
 Release 1.3
 ===========
 

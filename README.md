@@ -25,8 +25,7 @@ the metal-only change's, `runs/r32_routed.png` the derivative's, and
 `runs/trial_routed.png` and `runs/trial_r32_routed.png` the trial top level
 with two copies of the metal-only change and of the derivative (below).
 
-**Status: release 1.4, derivative re-laid out and signed off; release
-check in progress.** Release 1.4 replaces the derivative's layout and
+**Status: release 1.4, signed off.** Release 1.4 replaces the derivative's layout and
 leaves the released block and its two changes as they are. Release 1.3's
 derivative (`peafowl_smbd_r32`, 32 read slots) had 2,700 clock-tree buffers
 and 13,500 hold buffers for 20,865 registers. Its layout was read before any
@@ -76,8 +75,19 @@ failed on every layout, in 2 hours 11 minutes (`runs/release.rst`). The
 base's, late change's and metal-only change's final DEFs and GDS files are
 byte for byte release 1.2's, and the derivative's those of its closing run.
 A local run of continuous integration on a fresh clone of the same commit
-passed 25 steps, 0 failed. Release 1.4's release check is in
-`runs/release.rst` once it has run.
+passed 25 steps, 0 failed.
+
+Release 1.4's release check was the same command on a fresh clone of commit
+47204cf beside the lock with an empty `build/`: every step passed in
+2 hours 26 minutes, the four release runs gave SIGNOFF PASS (base 30, late
+change 31, metal-only change 31, derivative 31) with the lock checked and
+their figures held to `runs/signoff.csv`, and the own checks printed 0 failed
+on every layout. The base's, late change's and metal-only change's final DEFs
+and GDS files are byte for byte release 1.2's, and the derivative's those of
+its release 1.4 closing run. A local run of continuous integration on a fresh
+clone of the same commit passed 25 steps, 0 failed (runs/release.rst).
+Release 1.4 is the commit that carries this README; since commit 47204cf
+only documents have changed.
 
 ## Targets
 
