@@ -230,6 +230,9 @@ $(ECO_FINAL)/$(DESIGN).png: $(ECO_FINAL)/$(DESIGN).def scripts/picture.py
 -include revb/revb.mk
 -include tools/mbist_faults.mk
 
+# power during revision B's memory test, outside CI and sign-off
+-include tools/mbist_power.mk
+
 # the workload over a long window at 16 and 32 read slots, outside CI and sign-off
 -include tools/long_workload.mk
 

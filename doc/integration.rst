@@ -163,8 +163,38 @@ cycles and the wait for ``xport_idle``.
 Each tested macro is accessed in every cycle in which the address lies
 within its depth, far more often than under the workload, so the block's
 power and static IR drop on the workload, given above, do not bound the
-test. The test's own power has not been computed yet. It is to be taken
-from the switching activity of the memory-test run and given here.
+test. Its own power was computed on revision B's routed netlist at SS, with
+the activity of a gate-level simulation of a full test (all sixteen macros,
+core ports idle) over the 5,150 ``core_clk`` cycles from the start's write
+to the first MBIST_STATUS read that shows done (``make mbist-power``,
+runs/revb.rst, Memory test power):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - memory test
+     - workload (sign-off)
+   * - logic, clock tree and ports
+     - 22.9 mW
+     - 23.0 mW
+   * - macros, from their Liberty views
+     - 26.2 mW
+     - 7.3 mW
+   * - macros, fixed 3.0 mW a macro
+     - 48.0 mW
+     - 48.0 mW
+   * - total
+     - 97.1 mW
+     - 78.3 mW
+
+The NIC's budget must allow about 97 mW for the block during the 5.1 us of
+the test, 19 mW above the workload, and about 0.5 uJ for a whole test. The
+macros' Liberty views charge a fixed energy for each clock edge that reaches
+the macro and nothing for a read or a write, so the macro part follows the
+test's clock gating and not its access rate. It is a lower bound until the
+SRAMs' own figures replace it. The static IR drop was not computed at this
+power.
 
 Hand-off views
 --------------

@@ -8,7 +8,8 @@ REVB_RTL_FILES = $(addprefix $(REVB_BUILD)/src/,$(shell $(PYTHON) -c 'import jso
 REVB_SETTINGS = BUILD=$(REVB_BUILD) RTL_FILES="$(REVB_RTL_FILES)" PLACE_DENSITY=$(REVB_PLACE_DENSITY) \
   SLOT_ARRAY_REGION="$(REVB_SLOT_ARRAY_REGION)" SCAN_GATE_GROUPS="$(REVB_SCAN_GATE_GROUPS)" \
   TEST_STAGE_REGIONS="$(REVB_TEST_STAGE_REGIONS)" \
-  ROUTE_LAYER_ADJUSTMENTS="$(REVB_ROUTE_LAYER_ADJUSTMENTS)" PORT_BUFFER_KEEP=$(REVB_PORT_BUFFER_KEEP)
+  ROUTE_LAYER_ADJUSTMENTS="$(REVB_ROUTE_LAYER_ADJUSTMENTS)" PORT_BUFFER_KEEP=$(REVB_PORT_BUFFER_KEEP) \
+  PORT_BUFFER_REACH=$(REVB_PORT_BUFFER_REACH)
 
 # revision B fills 57.7% of the L's core when placed, against 56.9% for the block, so the density
 # target keeps the block's headroom over it (0.62 / 0.569 x 0.577 = 0.63)
@@ -33,10 +34,12 @@ REVB_TEST_STAGE_REGIONS ?= u_push_path.u_mbist_group.* u_push_path.g_bank*.u_col
   u_req_table.u_mbist_group.* u_req_table.g_bank*.u_collar.* : 223.5 4.3 225.5 37.9 238.2 4.3 251.4 37.9 ; \
   u_desc_unit.u_mbist_group.* u_desc_unit.g_bank*.u_collar.* : 272.5 4.3 278.2 88.3 316.1 4.3 321.8 88.3
 
-# Keeping the repair buffers that stand in for port buffers (runs/correlation_terms.rst) left one
-# M6 edge over the west bank column at the route stage's last global route, so they are left free
-# as in the block (runs/revb.rst).
-REVB_PORT_BUFFER_KEEP :=
+# Every switching port gets a buffer within 40 um of its pin, kept through the clock-tree stage's
+# repair, so that no pin drives a wire far into the block that a timing model lumps into the pin
+# (runs/correlation_terms.rst). Keeping the stand-in repair buffers alone, wherever they lay (up to
+# 190 um in), left one M6 edge over the west bank column at the last global route (runs/revb.rst).
+REVB_PORT_BUFFER_REACH := 40
+REVB_PORT_BUFFER_KEEP := 1
 
 REVB_FLOORPLAN_ARGS ?= --start-utilization 53.6 --start-tolerance 0.5
 

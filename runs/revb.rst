@@ -213,10 +213,18 @@ and last global route. The reserves are the block's (M2 0.4, M3 0.15, M4
      - 9 at the block's reserves
      - 0, 1
      - M6 at (266.8, 106.6) um; dropped
-   * - 11 (closing)
-     - 9 again
+   * - 11
+     - 9 again (SIGNOFF PASS, below, release 1.5's first closing layout)
      - 0, 0
      - routed, the same layout as 9
+   * - 12
+     - 11 with the repair buffers that stand in for port buffers kept, wherever they lay
+     - 0, 1
+     - M6 over the west bank column at (65.0, 100.3) um, carrying ``smb_req_data[49]``; dropped
+   * - 13 (closing)
+     - 11 with a port buffer within 40 um of every pin, kept (``PORT_BUFFER_REACH`` 40 as in the derivative, ``PORT_BUFFER_KEEP``)
+     - 0, 0
+     - routed
 
 The staging channel is the block's known hot spot: in the block's own
 16-slot trial (``make r16-array``) the first global route already left one
@@ -246,7 +254,18 @@ low inside, behind the clock gate, which keeps the unit's enable. The check
 then passed, and no gate stands between the credit unit's C0 pick and its
 banks' clock gates.
 
-The closing layout (``make revb`` at commit 366eb67): 0 and 0 edges over at
+Runs 12 and 13 came from the views' correlation on run 11 (below). Its 60
+failures sat at pins whose stand-in repair buffer the clock-tree stage's
+repair had taken out. At placement 200 pins had a single repair buffer that
+stood in for a port buffer, 116 of them more than 40 um from the pin and up
+to 190 um (``xport_push_tdata``, ``smb_req_data``). Keeping those buffers as
+they lay (run 12) kept long wires from the pins across the west bank column,
+and one M6 edge there went over. With the derivative's reach of 40 um a port
+buffer goes to each of the 116 pins, and the other 84 stand-in buffers,
+within the reach, are kept (run 13). It routed and took the correlation's
+failures from 60 to 3.
+
+The closing layout (``make revb``, run 13): 0 and 0 edges over at
 the route stage's two global routes, with M3 at 0.1; density 0.63; the slot
 array of ``make r16-array`` (5,489 cells, 1,450.1 um2 in 2,045.2 um2 of
 boxes); 16 chains with each clock gate's flops together; starting

@@ -84,16 +84,16 @@ peafowl_smbd_revb,bench_mbist_memories_passed,16
 peafowl_smbd_revb,bench_pull_gbps,78.7
 peafowl_smbd_revb,bench_push_gbps,239.8
 peafowl_smbd_revb,bench_window_cycles,30137
-peafowl_smbd_revb,cell_area_um2,11917.6
+peafowl_smbd_revb,cell_area_um2,11956.7
 peafowl_smbd_revb,core_area_um2,77009.3
 peafowl_smbd_revb,die_area_um2,79477
 peafowl_smbd_revb,excepted_endpoints,556
 peafowl_smbd_revb,exceptions,10
-peafowl_smbd_revb,hold_slack_ns,0.006666
+peafowl_smbd_revb,hold_slack_ns,0.013759
 peafowl_smbd_revb,max_delays_ns,1
 peafowl_smbd_revb,period_ns,1
-peafowl_smbd_revb,power_mw,78.3002
-peafowl_smbd_revb,setup_slack_ns,0.02932
+peafowl_smbd_revb,power_mw,78.4321
+peafowl_smbd_revb,setup_slack_ns,0.039774
 peafowl_smbd_revb,synth_cells,56220
 peafowl_smbd_revb,timed_endpoints,81584
-peafowl_smbd_revb,wire_length_um,924799
+peafowl_smbd_revb,wire_length_um,926605
