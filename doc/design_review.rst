@@ -622,7 +622,10 @@ B).
      - the comparators' inputs are held still outside a test read, and one
        multiplexer joins the shared staging write bus; the workload's power
        is to stay within 0.5 mW of the metal-only change's
-     - revision B's sign-off power
+     - revision B's sign-off power, 78.43 mW, misses it by 0.58 mW; read by
+       instance, 0.35 mW of the excess is the macros' read-data nets loaded
+       by the compare gates, which holding the comparators' inputs still
+       does not remove (Revision B: memory test and layout, Aims)
    * - B9
      - A core reset clears the core's done and result, so a test that a core
        reset ends leaves the register file busy.
@@ -644,4 +647,5 @@ B).
      - low
      - the power from the memory-test run's activity goes into the hand-off
        notes (Peafowl-SMBD integration notes, Memory test)
-     - the memory-test run's power
+     - ``make mbist-power``: 97.1 mW at SS over the test's 5,150 cycles, from
+       a gate-level run of the project's own bench with the core ports idle

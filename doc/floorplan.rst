@@ -716,3 +716,12 @@ the 16-slot trial's (``make r16-array``). At the block's layer reserves the
 last global route left one edge over in every try, in the staging channel on
 M3 or over a descriptor bank on M6, so revision B routes with M3 at 0.1
 (runs/revb.rst, Layout).
+
+Every switching port of revision B has a buffer within 40 um of its pin: a
+port buffer at the pin where the only load lies farther in, as in the
+derivative, and the repair buffer itself where it lies within 40 um. Both
+are kept through the clock-tree stage (``PORT_BUFFER_KEEP``, empty in the
+block and the derivative), whose repair had taken out stand-in buffers and
+left pins driving cells up to 93 um inside, which the timing models read
+optimistic. At placement 116 of the 200 pins with a single repair buffer had
+it beyond 40 um, up to 190 um in.

@@ -177,7 +177,7 @@ runs/revb.rst, Memory test power):
      - workload (sign-off)
    * - logic, clock tree and ports
      - 22.9 mW
-     - 23.0 mW
+     - 23.1 mW
    * - macros, from their Liberty views
      - 26.2 mW
      - 7.3 mW
@@ -186,7 +186,7 @@ runs/revb.rst, Memory test power):
      - 48.0 mW
    * - total
      - 97.1 mW
-     - 78.3 mW
+     - 78.4 mW
 
 The NIC's budget must allow about 97 mW for the block during the 5.1 us of
 the test, 19 mW above the workload, and about 0.5 uJ for a whole test. The

@@ -355,14 +355,32 @@ cell area without taps.
      - 1 or 2 at the block's reserves; 0 with M3 at 0.1
      - --
      - --
-   * - revision B, closing (`revision B <revb.rst>`_)
-     - GDS, SIGNOFF PASS
+   * - revision B, run 11, first closing layout (`revision B <revb.rst>`_)
+     - GDS, SIGNOFF PASS, replaced
      - +29.3 (sign-off)
      - 0
      - +6.7 (sign-off, SS shift); +14.2 at FF
      - 0 (M3 at 0.1)
      - DRC 0, LVS clean
      - 11,918 cells, 21,438 macros
+   * - revision B, run 12, stand-in port buffers kept as they lay
+       (`revision B <revb.rst>`_)
+     - route stage's last global route
+     - --
+     - --
+     - --
+     - 1 (M6 over the west bank column)
+     - --
+     - --
+   * - revision B, run 13, closing: a kept port buffer within 40 um of every
+       pin (`revision B <revb.rst>`_)
+     - GDS, SIGNOFF PASS
+     - +39.8 (sign-off)
+     - 0
+     - +13.8 (sign-off, FF, both modes)
+     - 0 (M3 at 0.1)
+     - DRC 0, LVS clean
+     - 11,957 cells, 21,438 macros
    * - trial top level on revision B's views (`revision B <revb.rst>`_)
      - detailed route and extraction of the top
      - --
@@ -370,7 +388,16 @@ cell area without taps.
      - --
      - --
      - --
-     - 2 copies; correlation: 60 paths beyond the 5 ps optimism bar
+     - 2 copies; correlation: 60 paths beyond the 5 ps optimism bar on run
+       11, 3 on run 13
+   * - memory-test power, run 13 (`revision B <revb.rst>`_)
+     - gate-level simulation and power at SS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 97.1 mW with 3 mW a macro, 49.1 mW from Liberty, over 5,150 cycles
    * - memory-test fault bench, 28 cases (`revision B <revb.rst>`_,
        doc/verification.rst)
      - simulation
@@ -386,5 +413,6 @@ scratch design with the real ports and macros and generated logic, used only
 while the units were being written. It is not kept in the repository.
 
 ``signoff.csv`` holds the main figures of the closing runs of the block, of
-its late change, of the metal-only change and of the derivative, written by the sign-off command's ``--record`` option; its
+its late change, of the metal-only change, of the derivative and of revision
+B (run 13), written by the sign-off command's ``--record`` option; its
 later runs are held to them.

@@ -288,12 +288,12 @@ and hold cells) and the sign-off run below.
      - met
    * - setup at SS
      - at least +30 ps
-     - +29.3 ps (``u_credit_unit.c3_entry[44]`` to ``result_outcome[15]``, inside the credit check's C3 stage)
-     - no, by 0.7 ps
+     - +39.8 ps (``u_credit_unit.c3_entry[64]`` to ``result_outcome[15]``, inside the credit check's C3 stage); run 11 gave +29.3 ps on the same stage
+     - yes
    * - hold at FF
      - at least +12.7 ps
-     - +14.2 ps at FF; the worst of all corners and modes is +6.7 ps at SS in shift (``scan_in[0]`` to an ``hclk`` flop of the register file)
-     - yes at FF
+     - +13.8 ps at FF in both modes (``u_req_ingress.request_desc[1][20]`` to a scan input), the worst of all corners and modes; run 11 gave +14.2 ps at FF and +6.7 ps at SS in shift
+     - yes
    * - ``core_clk`` tree buffers
      - at most 1,467
      - 1,300 (1,262 and 38 created)
@@ -304,11 +304,11 @@ and hold cells) and the sign-off run below.
      - no
    * - hold buffers, clock-tree stage; route stage
      - below 5,918; below 2,468
-     - 2,037; 1,520
+     - 2,061 (the clock-tree log's two counts); 1,427 (``hold`` cells by the script)
      - yes
    * - workload power
      - within 0.5 mW of 77.35 mW
-     - 78.3 mW, 0.95 mW above
+     - 78.43 mW, 1.08 mW above (run 11: 78.30)
      - no
    * - push rate; grant
      - at least 200 Gb/s; at most 12 cycles
@@ -323,20 +323,39 @@ and hold cells) and the sign-off run below.
      - 0 with M3 at 0.1 (block 0.15)
      - no (reserve)
 
-Three aims are missed. Setup misses by 0.7 ps on a path inside the credit
-check's C3 stage, which the test does not enter; the closing layout was the
-only one signed off and no further attempt was made on it. Depth is 7 to 9
+Three aims are missed: depth, power and the reserve. Setup, missed by 0.7
+ps in run 11, is met in run 13 on the same C3 path, which the test does not
+enter. Nothing in run 13 was aimed at that path, so the 10 ps gained are the
+placement's variation from the added port buffers, not a fix. Depth is 7 to 9
 against the block's 6 to 8, as in the derivative with the same slot array and
-chain grouping (runs/r32_fix.rst). Power is 0.95 mW above the metal-only
-change's: the collars' first-level gates take the macros' read data directly
-in the netlist (Synthesis above) and switch on every function read, and the
-cause was not taken further.
+chain grouping (runs/r32_fix.rst).
+
+Power was read by instance from the two sign-off runs' power tables
+(``scripts/power_split.py``, ``build/reading/revb_power``). Of the 1.08 mW
+above the metal-only change, 0.35 mW is switching power of the macros'
+read-data outputs, whose nets now also reach the collars' compare gates, and
+0.34 mW is inverters outside the units (671 more, most of them repair cells
+on those nets). The sequencer takes 0.13 mW, and the clock tree's buffers
+0.23 mW less than the block's. The read data's extra load is the price of
+comparing at the macro, which the plan chose because the units' read
+registers load only on their function's enable. Only a compare behind the
+units' own read registers, with a load strobed by the test, would remove it,
+and that is a change of the RTL that was not tried:
+
+.. code-block:: text
+
+   instances total: 29.351 mW, 30.432 mW, +1.081 mW
+   group                    before_mw  cells  after_mw  cells  delta_mw  internal switching   leakage
+   macros                       6.977     16     7.325     16    +0.348    +0.000    +0.348    +0.000
+   top cells INV                1.419  13915     1.759  14586    +0.340    +0.020    +0.237    +0.083
+   top cells BUF                9.165   6400     8.937   5962    -0.229    -0.150    -0.069    -0.009
+   u_mbist                      0.000      0     0.133    138    +0.133    +0.133    +0.000    +0.000
 
 Sign-off
 --------
 
 ``signoff run signoff/peafowl_smbd_revb.toml -j 8 --record`` on the closing
-layout gave SIGNOFF PASS, 30 passed, antenna, levels, faults and record not
+layout (run 13, commit 140538f) gave SIGNOFF PASS, 30 passed, antenna, levels, faults and record not
 applicable (lock, size, structure, design, frozen, grid, placement, bench,
 equiv, macros, power, rtl, routing, gatesim, ir, exceptions, constrained,
 clocks, sdc, drc, crossings, coverage, lvs, electrical, parasitics, slack,
@@ -346,7 +365,9 @@ corners, mutants, goals). Its figures went to ``runs/signoff.csv``:
 
    figures: bench_push_gbps=239.8 bench_grant_latency_cycles=11
      bench_mbist_memories_passed=16 bench_mbist_cycles=5154 synth_cells=56220
-     cell_area_um2=11918 power_mw=78.3 setup_slack_ns=0.02932 hold_slack_ns=0.006666
+     cell_area_um2=11957 power_mw=78.432 setup_slack_ns=0.039774 hold_slack_ns=0.013759
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed  (1.20%)
    PASS  mutants      2 of 2 items passed  (27 of 30 caught; control 17 of 20)
    PASS  coverage     3 of 3 items passed  (lines 99.6%, branches 99.0%)
    SIGNOFF PASS peafowl_smbd_revb: 30 passed; not applicable: antenna, levels, faults, record
@@ -354,10 +375,15 @@ corners, mutants, goals). Its figures went to ``runs/signoff.csv``:
 The own checks (``make revb-checks``) printed 0 failed: equivalence of the
 final netlist with revision B's RTL, both modes constrained, the scan trace
 and shift of all 16 chains (1,149 to 1,150 flops, every test register on
-them), the X check, SLVT share 5.3% of the final DEF, port-register skew
-19.6 ps (``core_clk``) and 5.8 ps (``hclk``) at SS, starting utilization
+them), the X check, SLVT share 5.5% of the final DEF, port-register skew
+17.9 ps (``core_clk``) and 6.5 ps (``hclk``) at SS, starting utilization
 53.6% against its own figure, and the spare array (1,329 cells, reach 22.17
 um, flop reach 37.77 um).
+
+Run 11 was signed off the same way (SIGNOFF PASS, 30 passed, setup +29.3 ps,
+hold +6.7 ps at SS in shift, 78.3 mW) and replaced; its figures in
+``runs/signoff.csv`` were overwritten by run 13's. The mutants and coverage
+are the RTL's and came out the same in both.
 
 Mutant survivors of sign-off's draw on revision B, none given a new test:
 
@@ -378,21 +404,41 @@ Mutant survivors of sign-off's draw on revision B, none given a new test:
 
 Views, trial and correlation (``make revb-views``, ``make revb-correlation``,
 two copies in the trial top, the views written with the timer setting of
-finding 2): the trial top routed and timed; the correlation fails on 60
-paths, every one optimistic by 5.0 to 8.3 ps against the 5 ps bar (holds into
-``smb_req_data`` bits 0, 4, 5, 7, 14, 19, 24, 28, 43, 44 and 48,
-``stor_tkeep[31]`` and ``smb_req_ready``, both copies, at SS and TT and four of them at FF);
-the worst pessimism is 9.9 ps. These are the pins whose stand-in repair
-buffer the clock-tree stage took out (runs/correlation_terms.rst); keeping
-those buffers (run 5) left an edge over at the last global route and was
-dropped. The bar was not moved.
+finding 2): on run 11 the trial top routed and timed, and the correlation
+failed on 60 paths, every one optimistic by 5.0 to 8.3 ps against the 5 ps
+bar (holds into ``smb_req_data`` bits 0, 4, 5, 7, 14, 19, 24, 28, 43, 44 and
+48, ``stor_tkeep[31]`` and ``smb_req_ready``, both copies). These were the
+pins whose stand-in repair buffer the clock-tree stage took out
+(runs/correlation_terms.rst), which runs 12 and 13 answer.
+
+On run 13 the trial top routed (2,338 pins reached) and the correlation
+fails on 3 paths; the bar was not moved:
+
+.. code-block:: text
+
+   SS: worst optimism +8.0 ps, hold u_port1/smb_req_ready to p1_smb_req_ready
+   SS: worst pessimism -9.6 ps, setup u_port0/xport_hdr_valid from p0_launch_0/QN
+   FAIL  optimism SS hold u_port1/smb_req_ready to p1_smb_req_ready: model 180.5 ps, flat 172.4 ps, +8.0 ps against 5 ps
+   FAIL  optimism TT hold u_port0/xport_push_tdata[220] to p0_cap_201/D: model 204.9 ps, flat 199.9 ps, +5.0 ps against 5 ps
+   FAIL  optimism TT hold u_port1/smb_req_ready to p1_smb_req_ready: model 121.1 ps, flat 114.8 ps, +6.4 ps against 5 ps
+   FF: worst optimism +4.9 ps, hold u_port1/smb_req_ready to p1_smb_req_ready
+   correlate: 3 failures
+
+``smb_req_ready`` is an output driven by a kept BUFx2 28 um from its pin. In
+copy 1 it drives the trial's long wire to the top's port, and the model's
+clock-to-output reads 8.0 ps late for hold and 8.2 ps late for setup at SS,
+the same error both ways; in copy 0, with a short wire, it agrees. The
+likely cause is the model's table, which takes the top's wire as a lumped
+load where flat timing sees its resistance, but this was not taken apart.
+``xport_push_tdata[220]`` at TT is at the bar (+5.0 ps).
 
 Static IR drop
 --------------
 
 Read as finding 1 read the derivative's (runs/r32_ir.rst), with
 ``scripts/ir_reading.py`` on the sign-off runs of the metal-only change and
-revision B (``build/reading/revb_ir``):
+run 11 (``build/reading/revb_ir``) and again on run 13
+(``build/reading/revb_ir13``):
 
 .. list-table::
    :header-rows: 1
@@ -405,17 +451,66 @@ revision B (``build/reading/revb_ir``):
      - 6.38 mV (1.01%)
      - 7.35 mV (1.17%)
      - 50.7 uA (VSS, y 141.5 um)
-   * - revision B
+   * - revision B, run 11
      - 6.62 mV (1.05%)
      - 7.24 mV (1.15%)
      - 57.7 uA (VSS, y 139.3 um)
+   * - revision B, run 13
+     - 7.39 mV (1.17%)
+     - 7.57 mV (1.20%)
+     - 54.2 uA (VSS, y 137.2 um)
 
-Revision B's worst drop sits at the same one-sided rail ends on push bank
+In run 13 the worst instance is a ``core_clk`` leaf buffer (BUFx12, 24.6 uA)
+at the channel's west rail ends, (68.4, 152.5) um, on the same one-sided
+rails. Run 11's worst drop sat at the same one-sided rail ends on push bank
 1's face of the staging channel (68.5, 139.6 um) as the derivative's, but its
 worst rail end carries 57.7 uA against the derivative's 87 to 94 uA, and the
 drop is the block's to within 0.24 mV. The grid there is the block's, and no
 rail-end change was made for revision B: joining the rail ends to the halo
 straps (runs/r32_ir.rst) is left for a layout whose drop needs it.
+
+Memory test power
+-----------------
+
+``make mbist-power`` on run 13 (commit 140538f, ``build/mbist_power``, 4
+threads, 3 min 49 s): the simulator runs ``tests/mbist_power/mbist_power_tb.sv``
+on the routed netlist from X with the cell models of the scan check and the
+macro models, core ports idle, and writes a VCD of the whole block from the
+start's write (MBIST_CTRL 0x0001FFFF once STATUS[0] reads 1) to the first
+MBIST_STATUS read that shows done (0x00020000). ``scripts/mbist_power.tcl``
+reads it in OpenSTA with the SS libraries, the views' SS parasitics and the
+functional constraints:
+
+.. code-block:: text
+
+   mbist_power_tb: window start_ns 275.240 end_ns 5425.240 window_ns 5150.000 core_cycles 5150 status_reads 855
+   mbist_power_x_at_start 41111 of 637767 VCD values
+   mbist_power total_mw 49.140 internal_mw 37.662 switching_mw 8.793 leakage_mw 2.686 macro_liberty_mw 26.235
+     sequential_mw 9.430 combinational_mw 6.648 clock_mw 6.830 macro_add_mw 48.0 total_with_macro_add_mw 97.140
+     annotated_pins 303862 of 303862 activity vcd window_ns 5150.000 energy_nj 253.071
+
+With sign-off's fixed 3.0 mW a macro the test draws 97.1 mW, against 78.4 mW
+on the workload. The macros' Liberty part rises from 7.3 to 26.2 mW because
+the credit and descriptor banks' clocks run through the whole test. Those
+views charge energy per clock edge and none per access, so the figure is a
+lower bound for real SRAMs (doc/integration.rst, Memory test).
+
+The script was compared once with sign-off, on run 11, by reading sign-off's
+workload activity file in place of the VCD: 77.92 mW against sign-off's
+78.30. The 0.38 mW are two known differences. Sign-off's copies of the macro
+views time the read data as combinational, where the kit's views give it a
+clock edge and OpenSTA then gives those nets no switching power (-0.66 mW),
+and sign-off extracts its own parasitics (+0.28 mW). With both, the test's
+activity gives 97.85 mW on run 11. These comparison runs were made once by
+hand and are not a make target. The script stops when the VCD annotates
+fewer than 95% of the pins (seen with a wrong scope, 0 of 303,301) and the
+bench stops on any other end status (seen with inject set, 0x0002ffff).
+
+Not covered: the 6.4% of VCD values still X at the window's start (mostly
+registers fed by macro outputs before their first read), the sources'
+traffic that sign-off's bench offers during the test, one seed only, and no
+glitches (zero-delay simulation). The static IR drop at this power was not
+computed.
 
 Benches
 -------
@@ -459,8 +554,8 @@ Not done or not checked
   the late change and the metal-only change found their inputs unchanged,
   and the derivative's place and clock-tree stages ran again and gave release
   1.4's final DEF and GDS byte for byte (9153402e..., 7e30b5d4...).
-- The memory test's own power was not measured from the memory-test run's
-  activity (sign-off takes activity from the workload run only).
-- Keeping the repair buffers that stand in for port buffers (finding 2) was
-  tried once (run 5) and dropped for its routing; revision B's views keep
-  the block's port buffers.
+- The memory test's power comes from a bench of the project's own with the
+  core ports idle, not from the sign-off bench's core-reset run, whose
+  sources offer beats during the test.
+- The views' correlation still fails on 3 paths (above); the cause at
+  ``smb_req_ready`` was not taken apart.
