@@ -484,7 +484,7 @@ functional constraints:
 .. code-block:: text
 
    mbist_power_tb: window start_ns 275.240 end_ns 5425.240 window_ns 5150.000 core_cycles 5150 status_reads 855
-   mbist_power_x_at_start 41111 of 637767 VCD values
+   mbist_power_x_at_start 41124 of 638330 VCD values
    mbist_power total_mw 49.140 internal_mw 37.662 switching_mw 8.793 leakage_mw 2.686 macro_liberty_mw 26.235
      sequential_mw 9.430 combinational_mw 6.648 clock_mw 6.830 macro_add_mw 48.0 total_with_macro_add_mw 97.140
      annotated_pins 303862 of 303862 activity vcd window_ns 5150.000 energy_nj 253.071
