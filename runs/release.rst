@@ -552,3 +552,50 @@ Derivative
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       25 of 25 items passed, 0 s
    SIGNOFF PASS peafowl_smbd_r32: 31 passed; not applicable: antenna, levels, faults
+
+Release 1.5
+===========
+
+Release 1.5 adds revision B (``peafowl_smbd_revb``, runs/revb.rst) as a fifth
+configuration; the block's three databases stay as release 1.2 made them and
+the derivative as release 1.4 made it.
+
+One command from an empty build folder
+--------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran once as one command on
+a fresh clone of commit 140538f beside the lock, with an empty ``build/``. It
+rebuilt every stage of all five databases from synthesis, wrote their views,
+and ran the five configurations' release runs, each followed by the
+project's own checks on its layout:
+
+.. code-block:: text
+
+   make signoff: every step passed
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 3:05:00
+   Maximum resident set size (kbytes): 15930040
+
+The clone lay beside the lock, so every release run checked the lock, and
+each held its figures to ``runs/signoff.csv`` (record 20, 21, 20, 25 and 22
+items passed; revision B's against the figures that its closing run, run 13,
+recorded). The own checks printed ``0 failed`` twelve times.
+
+.. code-block:: text
+
+   SIGNOFF PASS peafowl_smbd: 30 passed; not applicable: frozen, antenna, levels, faults
+   pass  share of changed instances: 1.40% against 2%
+   SIGNOFF PASS peafowl_smbd_eco: 31 passed; not applicable: antenna, levels, faults
+   pass  share of changed instances: 0.00% against 0%
+   SIGNOFF PASS peafowl_smbd_metal: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS peafowl_smbd_r32: 31 passed; not applicable: antenna, levels, faults
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS peafowl_smbd_revb: 31 passed; not applicable: antenna, levels, faults
+
+The clone's final DEFs and GDS files of the base, the late change and the
+metal-only change are byte for byte those of release 1.2's closing runs (DEF
+346ccda5..., e77ea602..., 58204e13...; GDS 73cf0885..., 25725652...,
+3edc0a3d...), the derivative's those of its closing run of release 1.4 (DEF
+9153402e..., GDS 7e30b5d4...), and revision B's those of run 13 in the work
+tree (DEF 0edc0770..., GDS 6acdfe09...). Since commit 140538f only documents
+and log excerpts have changed. No local run of continuous integration was
+made for this release.

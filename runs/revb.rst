@@ -546,14 +546,9 @@ because E4 then reads 1 where E2 left 0.
 Not done or not checked
 -----------------------
 
-- The release check (five configurations' release runs and one ``make
-  signoff SIGNOFF_FLAGS=--release`` from an empty ``build/`` on a fresh
-  clone) was not run. In the work tree, with the flow files of this record,
-  the base's place, clock-tree, route and final stages ran again and gave
-  release 1.2's final DEF and GDS byte for byte (346ccda5..., 73cf0885...),
-  the late change and the metal-only change found their inputs unchanged,
-  and the derivative's place and clock-tree stages ran again and gave release
-  1.4's final DEF and GDS byte for byte (9153402e..., 7e30b5d4...).
+- The release check passed after this record (runs/release.rst, Release
+  1.5): ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` on a fresh clone
+  of commit 140538f, every step passed in 3 h 5 min.
 - The memory test's power comes from a bench of the project's own with the
   core ports idle, not from the sign-off bench's core-reset run, whose
   sources offer beats during the test.

@@ -25,21 +25,32 @@ the metal-only change's, `runs/r32_routed.png` the derivative's, and
 `runs/trial_routed.png` and `runs/trial_r32_routed.png` the trial top level
 with two copies of the metal-only change and of the derivative (below).
 
-**Status: release 1.5 in progress.** Revision B (`peafowl_smbd_revb`) is the
+**Status: release 1.5 in progress, its release check passed.** Revision B (`peafowl_smbd_revb`) is the
 block with both changes in its RTL, a memory test of its sixteen SRAMs run
 through AHB-Lite (three registers at 0x044 to 0x04C, March C- with a solid and
 a checkerboard background, 5,154 cycles for all sixteen), and the derivative's
 slot array and grouped chains at 16 slots, in the block's outline with its
 pins and pin order. `make revb` builds it (56,220 cells), and `signoff run
 signoff/peafowl_smbd_revb.toml -j 8 --record` on the layout that `make revb`
-builds from commit 366eb67 gave SIGNOFF PASS (30 passed, memory test 16 of 16
-passed); the own checks printed 0 failed (runs/revb.rst). The fault bench
+builds from commit 140538f gave SIGNOFF PASS (30 passed, memory test 16 of 16
+passed, setup +39.8 ps, hold +13.8 ps); the own checks printed 0 failed
+(runs/revb.rst). Every switching pin of revision B has a port buffer within
+40 um, kept through the clock-tree stage, which took its views' correlation
+failures from 60 to 3. The memory test itself draws 97.1 mW at SS for 5.1 us
+(`make mbist-power`, doc/integration.rst). The fault bench
 (`make mbist-faults`) finds every injected fault of 28 cases with the
 predicted macro, address, element and background, and misses the one that
 a sequencer without its descending (r0, w1) element should miss. Three aims
-are missed, its views fail correlation, and the release check was not run
-(Open items). Findings 1 and 2 of release 1.4 are in runs/r32_ir.rst and
-runs/correlation_terms.rst. The released set below is release 1.4's.
+are missed and its views fail correlation on 3 paths (Open items).
+The release check passed: `make signoff SIGNOFF_FLAGS=--release THREADS=8`
+as one command on a fresh clone of commit 140538f beside the lock, from an
+empty `build/`, gave SIGNOFF PASS for all five configurations in 3 h 5 min,
+with the block's three final DEFs and GDS byte for byte release 1.2's and
+the derivative's release 1.4's (runs/release.rst, Release 1.5). Findings 1 and 2 of release 1.4 are in
+runs/r32_ir.rst and runs/correlation_terms.rst; finding 2's fix leaves
+optimistic correlation failures in the derivative's and the metal-only
+change's views, so release 1.5 is not declared and the released set below
+is release 1.4's.
 
 ![revision B, routed](runs/revb_routed.png)
 
@@ -115,19 +126,19 @@ Liberty power plus 3 mW each, so those figures are estimates.
 
 | target | limit | base | late change | metal-only change | derivative | derivative, release 1.3 | revision B |
 |---|---|---|---|---|---|---| --- |
-| setup, SS 0.63 V 100 C, 5% OCV, func | 0 ps | +41.0 ps | +38.9 ps | +38.7 ps | +27.9 ps | +32.5 ps | +29.3 ps |
-| setup, shift at 5.0 ns | 0 ps | +892.1 ps | +861.9 ps | +860.6 ps | +888.9 ps | +910.7 ps | +2,084.9 ps |
-| hold, SS, TT and FF, both modes | 0 ps | +13.6 ps (FF) | +12.7 ps (FF) | +12.7 ps (FF) | +13.1 ps (FF) | +4.6 ps (FF) | +14.2 ps (FF); +6.7 ps (SS, shift) |
+| setup, SS 0.63 V 100 C, 5% OCV, func | 0 ps | +41.0 ps | +38.9 ps | +38.7 ps | +27.9 ps | +32.5 ps | +39.8 ps |
+| setup, shift at 5.0 ns | 0 ps | +892.1 ps | +861.9 ps | +860.6 ps | +888.9 ps | +910.7 ps | +2,068.0 ps |
+| hold, SS, TT and FF, both modes | 0 ps | +13.6 ps (FF) | +12.7 ps (FF) | +12.7 ps (FF) | +13.1 ps (FF) | +4.6 ps (FF) | +13.8 ps (FF, both modes) |
 | uncertainty, port budgets, derates | as specified | sdc, constrained, exceptions pass | pass | pass | pass | pass | pass |
-| clock slew at typical | 60 ps | 24.2 ps | 24.2 ps | 24.2 ps | 24.4 ps | 24.8 ps | 24.4 ps |
-| port-register skew from the mean, func SS (doc/plan.rst, Clocks and modes) | 50 ps `core_clk`, 100 ps `hclk` | 28.9 ps, 2.4 ps | 28.8 ps, 2.6 ps | 28.8 ps, 2.6 ps | 28.4 ps, 3.0 ps | 13.6 ps, 5.6 ps | 19.6 ps, 5.8 ps |
-| static IR drop per rail, 3 mW per SRAM | 2% | 0.97% VDD, 1.17% VSS | 1.01% VDD, 1.17% VSS | 1.01% VDD, 1.17% VSS | 1.57% VDD, 1.65% VSS | 1.15% VDD, 1.24% VSS | 1.05% VDD, 1.15% VSS |
-| power on the sustained workload | none | 77.3 mW, 55.0 mW in the macros | 77.35 mW | 77.35 mW | 77.53 mW, 54.86 mW in the macros | 77.64 mW, 54.88 mW in the macros | 78.3 mW |
+| clock slew at typical | 60 ps | 24.2 ps | 24.2 ps | 24.2 ps | 24.4 ps | 24.8 ps | 24.1 ps |
+| port-register skew from the mean, func SS (doc/plan.rst, Clocks and modes) | 50 ps `core_clk`, 100 ps `hclk` | 28.9 ps, 2.4 ps | 28.8 ps, 2.6 ps | 28.8 ps, 2.6 ps | 28.4 ps, 3.0 ps | 13.6 ps, 5.6 ps | 17.9 ps, 6.5 ps |
+| static IR drop per rail, 3 mW per SRAM | 2% | 0.97% VDD, 1.17% VSS | 1.01% VDD, 1.17% VSS | 1.01% VDD, 1.17% VSS | 1.57% VDD, 1.65% VSS | 1.15% VDD, 1.24% VSS | 1.17% VDD, 1.20% VSS |
+| power on the sustained workload | none | 77.3 mW, 55.0 mW in the macros | 77.35 mW | 77.35 mW | 77.53 mW, 54.86 mW in the macros | 77.64 mW, 54.88 mW in the macros | 78.43 mW, 55.33 mW in the macros; 97.1 mW during the memory test |
 | outline (die area as sign-off reads it) | 79,477 um2 | 79,477 um2 | 79,477 um2, outline, pins and pin order frozen | the same, with base layers and clock tree frozen too | 79,477 um2, outline, pins and pin order frozen against the metal-only change | 79,477 um2, outline, pins and pin order frozen against the metal-only change | 79,477 um2, outline, pins and pin order frozen against the metal-only change |
-| SLVT share of cells | 32% | 2.4% (final DEF) | 3.3% (final DEF) | 3.3% (final DEF) | 4.4% (final DEF) | 3.0% (final DEF) | 5.3% (final DEF) |
+| SLVT share of cells | 32% | 2.4% (final DEF) | 3.3% (final DEF) | 3.3% (final DEF) | 4.4% (final DEF) | 3.0% (final DEF) | 5.5% (final DEF) |
 | scan chains | 16, balanced | 16 chains of 1,128 to 1,129 flops | the same chains | the same chains | 16 chains of 1,313 to 1,314 flops, each gate's flops together | 16 chains of 1,313 to 1,314 flops | 16 chains of 1,149 to 1,150 flops, each gate's flops together |
 | starting utilization over the L | 53% (the derivative: its own figure) | 52.8% | not changed | not changed | 54.9%, held to its own figure (doc/floorplan.rst) | 54.9%, held to its own figure (doc/floorplan.rst) | 53.6%, held to its own figure |
-| spare array | 1.5% to 2% of the placed cells, every region within reach | 1,329 cells (1.83%), reach 22.17 um of 23.49, flops 37.77 of 39.15 | every group free, the same reach | 30 gates and 1 flip-flop used (below) | the same 1,329 cells (1.69% of 78,818 placed), the same reach | the same 1,329 cells (1.68% of 79,132 placed), the same reach | the same 1,329 cells (1.87% of 71,131 routed), the same reach |
+| spare array | 1.5% to 2% of the placed cells, every region within reach | 1,329 cells (1.83%), reach 22.17 um of 23.49, flops 37.77 of 39.15 | every group free, the same reach | 30 gates and 1 flip-flop used (below) | the same 1,329 cells (1.69% of 78,818 placed), the same reach | the same 1,329 cells (1.68% of 79,132 placed), the same reach | the same 1,329 cells (1.86% of 71,410 routed), the same reach |
 | signal layers | M1 to M7 | routing check passes | passes | passes | passes | passes | passes |
 | global-route overflow before detailed routing | 0 | 0 | incremental route | incremental route | 0, at the block's layer reserves | 0 | 0, with M3 at 0.1 (block 0.15) |
 | DRC, LVS, router | no marker | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 |
@@ -138,8 +149,8 @@ Liberty power plus 3 mW each, so those figures are estimates.
 | size (synthesized cells) | about 50,000 (ceiling 100,000) | 52,365 | 52,567 | 52,427 | 58,536 (setting 118,000) | 58,536 (setting 118,000) | 56,220 (setting 126,000) |
 | placed instances changed | under 2% (late change); none (metal-only) | | 1.39% (905 added, 94 removed, 15 resized, 11 moved) | 0 added, removed, resized or moved; 104 nets rerouted | a new layout | a new layout | a new layout |
 | `core_clk` tree buffers; path depth; latency at SS | none | 1,467; 6 to 8; 302.8 to 329.1 ps | | | 2,037; 7 to 9; 311.6 to 333.6 ps | 2,700; 7 to 9; 365.6 to 392.6 ps | 1,300; 7 to 9; 324.8 to 347.7 ps |
-| hold buffers, clock-tree stage; route stage | none | 5,918; 2,468 | | | 2,016; 1,963 | 8,465; 5,041 | 2,037; 1,520 |
-| routed standard cells (final DEF, taps and fill aside); `cell_area_um2` | none | 72,690; 11,864.9 | | | 76,604; 13,217.4 | 86,394; 13,872.1 | 71,131; 11,918 |
+| hold buffers, clock-tree stage; route stage | none | 5,918; 2,468 | | | 2,016; 1,963 | 8,465; 5,041 | 2,061; 1,427 |
+| routed standard cells (final DEF, taps and fill aside); `cell_area_um2` | none | 72,690; 11,864.9 | | | 76,604; 13,217.4 | 86,394; 13,872.1 | 71,410; 11,957 |
 | memory test of the sixteen SRAMs (`mbist_memories_passed`; `mbist_cycles`) | 16; 10,000 cycles (revision B) | | | | | | 16; 5,154 cycles |
 
 The tree, hold-buffer and cell counts come from each layout's clock-tree and
@@ -272,32 +283,26 @@ left, each with its reason:
 - The released block, its two changes and the derivative have no memory
   test: their SRAMs can be exercised only through the block's function
   (doc/integration.rst, Memory test). Revision B carries one (below).
-- Revision B (release 1.5 in progress) is signed off but not released: the
-  release check (five configurations' release runs and one `make signoff
-  SIGNOFF_FLAGS=--release` from an empty `build/` on a fresh clone) was not
-  run. In the work tree, with the new flow files (`flow/place.tcl`,
-  `flow/port_buffers.tcl` and `flow/config.mk`; every new setting empty
-  outside revision B), the base's place, clock-tree, route and final stages
-  ran again and gave release 1.2's final DEF and GDS byte for byte, the late
-  change and the metal-only change found their inputs unchanged and kept
-  theirs, and the derivative's place and clock-tree stages ran again and
-  gave release 1.4's final DEF and GDS byte for byte. Their views now carry
-  finding 2's tables and were not written again or signed off.
-  A local run of continuous integration (`.ci/run`, empty HOME, fresh clone
-  of commit b69b87d) passed 30 steps, 0 failed.
-- Revision B misses three aims (runs/revb.rst, Aims): setup at SS +29.3 ps
-  against +30 ps, tree depth 7 to 9 against 6 to 8, and workload power 78.3
-  mW, 0.95 mW above the metal-only change's against 0.5 mW, with the
-  collars' first-level gates switching on function reads because synthesis
-  moved the compare's enable behind them. It routes with M3 reserved at 0.1
-  (block 0.15): at the block's reserves every try left one or two edges over
-  at the last global route. Its worst hold is +6.7 ps at SS in shift
-  (`scan_in[0]`), +14.2 ps at FF.
-- Revision B's views fail the correlation on 60 paths, optimistic by 5.0 to
-  8.3 ps against the 5 ps bar (holds into `smb_req_data` and `stor_tkeep[31]`
-  and `smb_req_ready`), because the clock-tree stage takes out repair buffers
-  that stood in for port buffers; keeping them left an edge over at the last
-  global route and was dropped (runs/revb.rst).
+- Release 1.5's release check ran on commit 140538f (runs/release.rst);
+  later commits change only documents and log excerpts. The views of the
+  base, the late change, the metal-only change and the derivative that it
+  wrote carry finding 2's tables (below). No local run of continuous
+  integration was made for release 1.5.
+- Revision B misses three aims (runs/revb.rst, Aims): tree depth 7 to 9
+  against 6 to 8; workload power 78.43 mW, 1.08 mW above the metal-only
+  change's against 0.5 mW, of which 0.35 mW is the macros' read-data nets
+  switching into the collars' compare gates and 0.34 mW repair inverters,
+  read by instance from the two sign-off runs (a compare behind the units'
+  read registers was not tried); and the reserve: it routes with M3 at 0.1
+  (block 0.15), since at the block's reserves every try left one or two
+  edges over at the last global route. Setup (+39.8 ps) and hold (+13.8 ps)
+  are met; the first closing layout (run 11, +29.3 ps) missed setup.
+- Revision B's views fail the correlation on 3 paths: hold of the output
+  `smb_req_ready` in the trial's copy 1, +8.0 ps at SS and +6.4 ps at TT
+  optimistic against the 5 ps bar (setup there reads 8.2 ps pessimistic, so
+  the model's clock-to-output into the top's long wire reads late both
+  ways; not taken apart), and `xport_push_tdata[220]` at TT, +5.0 ps
+  (runs/revb.rst).
 - Finding 2's fix of the model writer (runs/correlation_terms.rst) changes
   every configuration's `.lib` views. With it the derivative's correlation
   (`make r32-correlation` in the work tree at commit b20d988, trial top
@@ -307,8 +312,11 @@ left, each with its reason:
   as it stood) fail on 4, +5.0 to +5.3 ps at `smb_req_data[80]`, worst
   pessimism -6.2 ps. Both are the stand-in port-buffer cause. The released
   layouts were not changed.
-- Revision B's memory test: its own power was not measured (sign-off takes
-  activity from the workload run); storage beats do not count as traffic
+- Revision B's memory test: its own power (97.1 mW at SS with sign-off's
+  3 mW a macro, 49.1 mW from Liberty alone) comes from a bench of the
+  project's own with the core ports idle, one seed, over the test's 5,150
+  cycles; the macros' Liberty views have no access energy, so the figure
+  is a lower bound; its IR drop was not computed. Storage beats do not count as traffic
   that refuses a start; a core reset between done and the register file's
   capture can tear the result (doc/interface.rst); the ports close one cycle
   after a start is taken, before its acknowledge. Sign-off's mutants leave
