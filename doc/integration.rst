@@ -10,7 +10,9 @@ Transport engine
 ----------------
 
 - It returns one credit for each freed work-request entry on
-  ``xport_wr_credit``, per queue, and holds 8 entries a queue.
+  ``xport_wr_credit``, per queue, and holds 8 entries a queue. An entry of
+  queue 0 is freed once its work request and push data have been taken, never
+  held for a completion.
 - It takes push data in the order of the queue-0 work requests and treats
   lanes with ``tkeep`` 0 as null bytes. A write that starts inside a storage
   beat arrives with its leading lanes null.
@@ -92,11 +94,28 @@ above the south edge and every 50 um above it. The feed points assume that
 the bump grid is aligned with the block's origin; the top level must confirm
 this or give the real bump positions, from which the IR-drop figure is
 recomputed. The block's own static drop, on the bench's sustained workload
-at SS with 3 mW for each SRAM, is 1.34% of VDD and 1.37% of VSS with ideal
-bumps: 76.8 mW in the closing sign-off run of the block (run 16), and
-76.9 mW with the same drop in the closing run of the late change, whose
-views are the ones to take. The chip's drop from its supply to the bumps comes on
-top and must stay within what is left of the 2% budget.
+at SS with 3 mW for each SRAM and ideal bumps, is given below for the two
+view sets that Hand-off views names. The chip's drop from its supply to the
+bumps comes on top and must stay within what is left of the 2% budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view set
+     - VDD
+     - VSS
+     - left of the 2% for the chip
+     - run
+   * - metal-only change
+     - 1.01%
+     - 1.17%
+     - 0.83%
+     - release 1.2's closing sign-off run of the metal-only change
+   * - derivative (32 slots)
+     - 1.57%
+     - 1.65%
+     - 0.35%
+     - release 1.4's closing sign-off run of the derivative
 
 Scan is inserted in the layout: 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``, of 1,128 or 1,129 flops each, with a lockup latch where
@@ -644,5 +663,6 @@ changes. While a test runs the port is closed as in reset, and the core
 reset that must follow the test also resets the transport engine's
 interface logic for the port, as every core reset does. The port carries no
 work request during the test, so the transport has nothing of it to
-discard. Revision B's views are written from its own layout, which has not
-been made yet.
+discard. Revision B's views are written from its own layout by ``make
+revb-views``. Their correlation against the flat trial top is in
+runs/revb.rst.

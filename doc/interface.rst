@@ -226,7 +226,7 @@ are no descriptors.
      - POST only: receive buffers added for the connection
    * - ``[102:96]``
      - body length
-     - READ: bytes of the SMB2 READ response; SEND: bytes of the message; 0 to 96
+     - READ and SEND only, and ignored for WRITE and POST. READ: bytes of the SMB2 READ response; SEND: bytes of the message; 0 to 96
    * - ``[120:104]``
      - remaining length
      - SEND only: RemainingDataLength for the SMB Direct header, at most 131,071
@@ -245,12 +245,15 @@ are no descriptors.
 
 A READ moves the sum of its descriptor lengths from storage into the client's
 buffers, in descriptor order. A WRITE moves the same sum from the client into
-host memory. A descriptor of length 0 moves nothing.
+host memory. A descriptor of length 0 moves nothing. A WRITE whose
+descriptors are all of length 0 makes one RDMA read of length 0 with
+descriptor 0's offset and token. No other descriptor of length 0 makes a work
+request.
 
 A request is rejected when its kind is unknown, when a READ or WRITE has no
 descriptor or more than four, when the beats sent differ from its descriptor
 count, when a SEND or POST has descriptors, or when a
-body length is above 96, when bits ``[127:121]`` of a SEND's header are not 0,
+READ's or SEND's body length is above 96, when bits ``[127:121]`` of a SEND's header are not 0,
 when a SEND's body length and remaining length add up to more than 131,072
 (the smallest fragmented size that a client may negotiate), or when a READ's or
 WRITE's descriptor lengths add up to 2^32 bytes or more. A rejected request takes no request id and changes no
@@ -290,8 +293,9 @@ not pad there. The block cuts the payload into RDMA writes at every descriptor
 boundary and at every 4 KiB within a descriptor.
 
 ``stor_tready`` falls while the payload ring is full, while no send slot is free
-at a body beat, and for one cycle when a staging bank is read in the cycle of
-its write.
+at a body beat, for one cycle when a staging bank is read in the cycle of
+its write, and while the item's request has not been taken, so an item may
+start before its request.
 
 Host completions (``host_cpl_*``)
 ---------------------------------
@@ -334,8 +338,10 @@ transport returns one by a one-cycle pulse on ``xport_wr_credit[q]`` when it
 frees an entry. The block never sends on a queue without a credit. At most one
 work request starts every two cycles.
 
-An entry of queue 1 should be freed once the transport has taken the RDMA
-read into its own state, not at the read's completion. Eight reads in flight
+An entry of queue 0 is freed once its work request and push data have been
+taken, never held for a completion. An entry of queue 1 should be freed once
+the transport has taken the RDMA read into its own state, not at the read's
+completion. Eight reads in flight
 carry 52 Gb/s over a 5 us round trip, so the derivative's 200 Gb/s of RDMA
 reads needs each queue-1 entry freed within about 1,310 cycles of its work
 request on average (Peafowl-SMBD plan, Read-slot budget).
@@ -530,7 +536,8 @@ requested - granted)``, or 0 where either difference is not positive.
 - Whenever an operation leaves a connection with a send credit, ``g`` above 0
   and no parked send, a header-only message grants ``g`` and takes one send
   credit. A received header with the response-requested flag does so even with
-  ``g`` equal to 0.
+  ``g`` equal to 0. A send's own pass makes no header-only message.
+  Release-next and every other operation, CONN_CMD included, do.
 - No header-only message is sent between the fragments of a message: after a
   SEND with a remaining length above 0 has left, and until the connection's
   next send has left, the connection sends none. The next fragment carries the
@@ -546,8 +553,8 @@ of its connection is being released keeps its place behind it.
 
 A connection is closed after reset and after a CLOSE command. Operations on a
 closed connection change no count. A send on it completes to the host with
-status 3 and is never sent, and parked sends are completed the same way when
-the connection is closed. Received headers of a closed connection are dropped.
+status 3 and is never sent. A READ's RDMA writes still go. Parked sends are
+completed the same way when the connection is closed. Received headers of a closed connection are dropped.
 
 Late change
 ~~~~~~~~~~~
@@ -704,7 +711,8 @@ register ends with ERROR.
      - beats taken on ``xport_push_*``, wrapping
 
 OPEN writes the connection entry with the send credits and requested counts,
-posted and granted 0, no parked send, and marks it open. OPEN on a connection
+posted and granted 0, no parked send, and marks it open. OPEN clears bit 83.
+On a closed connection bit 83 is not defined. OPEN on a connection
 that still has parked sends or a release in flight changes nothing, so
 software reads the entry after CLOSE and waits for bits 65 and 66 to be 0
 before it opens the connection again. CLOSE marks the connection closed and
