@@ -3,7 +3,7 @@
 # every case, cases side by side at one thread each. The model bench holds the same cases to the
 # reference with the models alone, without the design.
 REVB_RTL_PATCH ?= revb/mbist_rtl.patch
-MBIST_FAULTS_PATCHES ?= $(METAL_PATCHES) $(REVB_RTL_PATCH)
+MBIST_FAULTS_PATCHES ?= $(METAL_PATCHES) $(REVB_RTL_PATCH) revb/core_reset_rtl.patch
 MBIST_FAULTS_CASES ?= tests/mbist/cases.txt
 MBIST_FAULTS_THREADS ?= 4
 MBIST_FAULTS_TIMEOUT_S ?= 300
