@@ -111,36 +111,45 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/stream.py
 	$(stream_recipe)
 
 # The whole sign-off of the block, then of its late change, of the metal-only change, of the
-# derivative at 32 read slots and of revision B, one run at a time, each followed by the project's own checks on the same database. Every step runs, and the target fails at the end if any of them failed. A release is
-# checked with SIGNOFF_FLAGS=--release.
-FINAL_CHECKS = CHECKS=build/checks/final EQUIV_NETLIST=$(FINAL)/$(DESIGN).v SCAN_NETLIST=$(FINAL)/$(DESIGN).v \
-  GATES_DEF=$(FINAL)/$(DESIGN).def SLVT_NETLISTS="$(SYNTH)/$(DESIGN).v $(FINAL)/$(DESIGN).def" SKEW_DEF=$(FINAL)/$(DESIGN).def
-ECO_CHECKS = CHECKS=build/checks/eco CHECK_RTL_ROOT=$(ECO_SRC) EQUIV_NETLIST=$(ECO_FINAL)/$(DESIGN).v \
-  EQUIV_STAGES=$(ECO_SYNTH)/stages SCAN_NETLIST=$(ECO_FINAL)/$(DESIGN).v GATES_DEF=$(ECO_FINAL)/$(DESIGN).def \
-  GATES_LOG=$(ECO_FINAL)/eco.log SLVT_NETLISTS="$(ECO_SYNTH)/$(DESIGN).v $(ECO_FINAL)/$(DESIGN).def" SKEW_DEF=$(ECO_FINAL)/$(DESIGN).def
-METAL_CHECKS = CHECKS=build/checks/metal CHECK_RTL_ROOT=build/$(DESIGN)_metal/src \
-  EQUIV_NETLIST=build/$(DESIGN)_metal/final/$(DESIGN).v EQUIV_STAGES=build/$(DESIGN)_metal/synth/stages \
-  SCAN_NETLIST=build/$(DESIGN)_metal/final/$(DESIGN).v GATES_DEF=build/$(DESIGN)_metal/final/$(DESIGN).def \
-  GATES_LOG=build/$(DESIGN)_metal/final/eco.log \
-  SLVT_NETLISTS="build/$(DESIGN)_metal/synth/$(DESIGN).v build/$(DESIGN)_metal/final/$(DESIGN).def" \
-  SKEW_DEF=build/$(DESIGN)_metal/final/$(DESIGN).def
+# derivative at 32 read slots and of revision B, each on its layout with the core-reset fix, one run
+# at a time, each followed by the project's own checks on the same database. Every step runs, and
+# the target fails at the end if any of them failed. A release is checked with SIGNOFF_FLAGS=--release.
+# own checks on a layout that a change made from a signed-off one: $(call change_checks,BUILD,NAME)
+change_checks = CHECKS=build/checks/$(2) CHECK_RTL_ROOT=$(1)/src EQUIV_NETLIST=$(1)/final/$(DESIGN).v \
+  EQUIV_STAGES=$(1)/synth/stages SCAN_NETLIST=$(1)/final/$(DESIGN).v GATES_DEF=$(1)/final/$(DESIGN).def \
+  GATES_LOG=$(1)/final/eco.log SLVT_NETLISTS="$(1)/synth/$(DESIGN).v $(1)/final/$(DESIGN).def" \
+  SKEW_DEF=$(1)/final/$(DESIGN).def
+FIX_CHECKS = $(call change_checks,build/$(DESIGN)_fix,fix)
+ECO_CHECKS = $(call change_checks,build/$(DESIGN)_eco_fix,eco_fix)
+METAL_CHECKS = $(call change_checks,build/$(DESIGN)_metal_fix,metal_fix)
 
-signoff: final views
+.PHONY: fix-checks eco-fix-checks metal-fix-checks
+fix-checks:
+	$(MAKE) --no-print-directory checks check $(FIX_CHECKS)
+
+eco-fix-checks:
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+
+metal-fix-checks:
+	$(MAKE) --no-print-directory checks $(METAL_CHECKS)
+
+signoff: final
 	@failed=""; \
+	$(MAKE) --no-print-directory fix fix-views || failed="$$failed fix"; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
-	$(MAKE) --no-print-directory checks check check-final $(FINAL_CHECKS) || failed="$$failed checks"; \
-	$(MAKE) --no-print-directory eco eco-views || failed="$$failed eco"; \
+	$(MAKE) --no-print-directory fix-checks || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory eco eco-fix eco-fix-views || failed="$$failed eco"; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_eco || failed="$$failed eco-sign-off"; \
-	$(MAKE) --no-print-directory checks check-eco-final $(ECO_CHECKS) || failed="$$failed eco-checks"; \
-	$(MAKE) --no-print-directory metal metal-views metal-picture || failed="$$failed metal"; \
+	$(MAKE) --no-print-directory eco-fix-checks || failed="$$failed eco-checks"; \
+	$(MAKE) --no-print-directory metal metal-fix metal-fix-views || failed="$$failed metal"; \
 	signoff run signoff/$(DESIGN)_metal.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_metal || failed="$$failed metal-sign-off"; \
-	$(MAKE) --no-print-directory checks $(METAL_CHECKS) || failed="$$failed metal-checks"; \
-	$(MAKE) --no-print-directory r32 r32-views r32-picture || failed="$$failed r32"; \
+	$(MAKE) --no-print-directory metal-fix-checks || failed="$$failed metal-checks"; \
+	$(MAKE) --no-print-directory r32 r32-fix r32-fix-views || failed="$$failed r32"; \
 	signoff run signoff/$(DESIGN)_r32.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_r32 || failed="$$failed r32-sign-off"; \
-	$(MAKE) --no-print-directory r32-checks || failed="$$failed r32-checks"; \
-	$(MAKE) --no-print-directory revb revb-views revb-picture || failed="$$failed revb"; \
+	$(MAKE) --no-print-directory r32-fix-checks || failed="$$failed r32-checks"; \
+	$(MAKE) --no-print-directory revb revb-fix revb-fix-views || failed="$$failed revb"; \
 	signoff run signoff/$(DESIGN)_revb.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)_revb || failed="$$failed revb-sign-off"; \
-	$(MAKE) --no-print-directory revb-checks || failed="$$failed revb-checks"; \
+	$(MAKE) --no-print-directory revb-fix-checks || failed="$$failed revb-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 
 # floorplan, scan and spare-array targets on the placed block; the report is written first so that
@@ -216,6 +225,9 @@ eco-picture: $(ECO_FINAL)/$(DESIGN).png
 $(ECO_FINAL)/$(DESIGN).png: $(ECO_FINAL)/$(DESIGN).def scripts/picture.py
 	$(PICTURE) --def $< --title "$(DESIGN), late change: routed" -o $@ > $(ECO_FINAL)/picture.log 2>&1 || \
 	  { tail -5 $(ECO_FINAL)/picture.log; exit 1; }
+
+# the core-reset fix on the three signed-off layouts of the block
+-include tools/fix.mk
 
 -include tools/views.mk
 

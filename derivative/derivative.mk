@@ -45,7 +45,7 @@ R32_CHECKS = $(R32_SETTINGS) CHECKS=build/checks/r32 EQUIV_NETLIST=$(R32_BUILD)/
   SLVT_NETLISTS="$(R32_BUILD)/synth/$(DESIGN).v $(R32_BUILD)/final/$(DESIGN).def" SKEW_DEF=$(R32_BUILD)/final/$(DESIGN).def \
   CHECK_FLOORPLAN_ARGS="$(R32_FLOORPLAN_ARGS)"
 
-.PHONY: r32 r32-src r32-synth r32-place r32-views r32-picture r32-checks r32-utilization-case r32-trial r32-correlation
+.PHONY: r32 r32-src r32-synth r32-place r32-views r32-fix r32-fix-src r32-fix-views r32-fix-checks r32-picture r32-checks r32-utilization-case r32-trial r32-correlation
 
 r32-src:
 	$(MAKE) --no-print-directory eco-src ECO_BUILD=$(R32_BUILD) ECO_PATCHES="$(R32_PATCHES)"
@@ -61,6 +61,25 @@ r32: r32-src
 
 r32-views: r32
 	$(MAKE) --no-print-directory views $(R32_SETTINGS) VIEWS_DB=$(R32_BUILD)/final VIEWS_DIR=$(R32_BUILD)/views
+
+# the core-reset fix on the derivative's signed-off layout, in its metal layers
+R32_FIX_BUILD ?= build/$(DESIGN)_r32_fix
+R32_FIX = FIX_BUILD=$(R32_FIX_BUILD) FIX_START=$(R32_BUILD)/final FIX_PATCHES="$(R32_PATCHES) $(CORE_RESET_PATCHES)" \
+  READ_SLOTS=$(R32_SLOTS)
+
+r32-fix:
+	$(MAKE) --no-print-directory fix-layout $(R32_FIX)
+
+r32-fix-src:
+	$(MAKE) --no-print-directory fix-src $(R32_FIX)
+
+r32-fix-views:
+	$(MAKE) --no-print-directory views $(R32_SETTINGS) VIEWS_DB=$(R32_FIX_BUILD)/final VIEWS_DIR=$(R32_FIX_BUILD)/views
+
+# the floorplan check on the placed derivative, and the own checks on its layout with the fix
+r32-fix-checks:
+	$(MAKE) --no-print-directory check $(R32_CHECKS)
+	$(MAKE) --no-print-directory checks $(R32_SETTINGS) $(call change_checks,$(R32_FIX_BUILD),r32_fix)
 
 r32-picture: r32
 	$(MAKE) --no-print-directory $(R32_BUILD)/final/$(DESIGN).png $(R32_BUILD)/place/$(DESIGN).png $(R32_SETTINGS)

@@ -369,7 +369,9 @@ Contention sections.
      - medium
      - Contention says ERROR or OKAY, with the value, the captured entry and
        STATUS[2] not defined, and every connection closed after the reset
-     - ``core_reset``; not driven cycle by cycle after the answer
+     - ``core_reset`` with the core-reset fix's answer case, which drives
+       the reset at every ``core_clk`` offset across the acknowledge; the
+       register file's answer is in no reset, so the transfer ends as a whole
    * - M5
      - The model keeps no parked or in-flight state, so an OPEN that meets
        the last release or cancel cannot be predicted.

@@ -981,10 +981,9 @@ Resets during the test
   core has already acknowledged as taken runs as above, and the core stays
   closed until a core reset.
 - A core reset after done is set and before the register file's capture
-  (8 to 10 ns, in the table End of a test below) can be reported as done with failed and
-  MBIST_FAIL at 0, because it clears the core's held result while the
-  synchronized done level still reads 1. The NIC therefore asserts
-  ``core_rst_n`` only once busy reads 0.
+  (8 to 10 ns, in the table End of a test below) gives either the full result
+  (done, failed and MBIST_FAIL as without the reset) or aborted. The core
+  keeps failed and the first failure through the reset.
 
 Handshake timing
 ~~~~~~~~~~~~~~~~
@@ -1158,5 +1157,4 @@ Contention
        again
    * - memory test (revision B)
      - core reset between done and the register file's capture
-     - done with failed and MBIST_FAIL at 0, or aborted (Memory test, Resets
-       during the test)
+     - the full result, or aborted (Memory test, Resets during the test)

@@ -291,7 +291,14 @@ it raises a new request, so either side's reset alone lets the handshake start
 again. The core side copies the command, address and data into its own
 registers when it takes a request, and echoes a one-bit transfer tag with its
 acknowledge, so an acknowledge of a command abandoned by a fabric reset is
-never taken for a later transfer's. The core side also returns a busy level
+never taken for a later transfer's. The fabric side reads the tag and the read
+data (``acknowledge_tag``, ``core_data``) without a synchronizer for as long as
+it sees the acknowledge, which takes up to three ``hclk`` edges to fall after a
+core reset clears it. Those two registers are therefore in no reset: they
+change only when the core side takes the next request, and a core reset leaves
+them as they are, so a transfer that the reset hits ends as a whole. An
+assertion in the register file (``answer_held``) holds them stable while the
+synchronized acknowledge is 1. The core side also returns a busy level
 through a synchronizer, and after a fabric reset the fabric side starts no
 core transfer until that level is low. A core-register transfer ends with
 ERROR when the synchronized ``core_open`` is 0, and also when it falls while
@@ -425,17 +432,20 @@ macros.
        same four cycles
 
 The sequencer sets done once the last read of the test has reached cycle 4.
-From then failed and the first failure are held still until ``core_rst_n``,
-and the running level falls 4 cycles later.
+From then failed and the first failure are held still until the next start,
+through a core reset too, and the running level falls 4 cycles later.
 
 Sequencer (``mbist_seq``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sequencer holds the background, element, address and operation
 counters, the command register, the running and done levels, failed, the
-first failure and the test flag (``testing``). Every register of it is
-cleared only by the core reset. Outside a test its counters, command
-register and delay registers hold still.
+first failure and the test flag (``testing``). Every register of it but
+failed and the first failure is cleared only by the core reset. Those two are
+in no reset, because the register file copies them without a synchronizer while
+the synchronized done level can still read 1 after a core reset has cleared
+done. They are cleared when a start is taken. Outside a test its counters,
+command register and delay registers hold still.
 
 It also notes whether the core has accepted anything since the reset: a beat
 on ``smb_req_*``, ``xport_hdr_*`` or ``xport_cpl_*``, taken at the pins, or a

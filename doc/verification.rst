@@ -223,7 +223,15 @@ treats that ``$error`` was not tried.
        ERROR, ID and STATUS are served; a request and a header offered from
        the release and taken in the first cycle their ports open; a stale
        completion after the sweep; core registers at their reset values and
-       every connection closed; traffic again
+       every connection closed; traffic again. With the core-reset fix's
+       patch, the answer case after it: a CREDIT_TARGET write, a
+       CREDIT_TARGET read and a CONN_CMD OPEN, each carrying tag 1, with
+       ``core_rst_n`` asserted at every ``core_clk`` offset from 14 cycles
+       before to 6 after the end of the same transfer without a reset; each
+       must end OKAY or in a two-cycle ERROR, both outcomes must occur, the
+       next CONN_SELECT and CONN_CREDITS writes must read back, and after the
+       sweep STATUS shows no command, CREDIT_TARGET reads its reset value, the
+       OPEN's connection is closed and opens again
      - R8, F7, F14, F16
      - passes
    * - ``test=fabric_reset`` (with ``+refused_open`` after the metal-only
@@ -750,7 +758,18 @@ macros only. Its cases are:
 - a start refused after a CONN_CMD OPEN, a rejected request, a header of a
   closed connection, a stale transport completion and the run's own
   traffic, with the core working on afterwards;
-- MBIST_STATUS and MBIST_FAIL held across each core reset.
+- MBIST_STATUS and MBIST_FAIL held across each core reset;
+- with the core-reset fix's patch, a test of mask 0x00F0 with inject and a
+  core reset at each of 25 ``core_clk`` offsets from 5,127 to 5,151 cycles
+  after the start's address phase, around done and the register file's
+  capture; each must read back the full result (done, failed 0x00F0,
+  MBIST_FAIL 0x5004) or aborted, the first offset aborted and the last done.
+
+Both cases are checked on a bad input (``make core-reset-case``, ``make
+mbist-reset-case``): with the answer, or the result, cleared by the core
+reset again, the answer case fails on the register file's assertion
+``answer_held`` (a zero-delay run shows no torn transfer itself), and the
+memory-test case fails at offsets 5,142 to 5,145 with done and failed 0.
 
 Fault model
 ~~~~~~~~~~~

@@ -49,7 +49,7 @@ REVB_CHECKS = $(REVB_SETTINGS) CHECKS=build/checks/revb EQUIV_NETLIST=$(REVB_BUI
   SLVT_NETLISTS="$(REVB_BUILD)/synth/$(DESIGN).v $(REVB_BUILD)/final/$(DESIGN).def" SKEW_DEF=$(REVB_BUILD)/final/$(DESIGN).def \
   CHECK_FLOORPLAN_ARGS="$(REVB_FLOORPLAN_ARGS)"
 
-.PHONY: revb revb-src revb-synth revb-place revb-route revb-views revb-picture revb-checks revb-trial revb-correlation
+.PHONY: revb revb-src revb-synth revb-place revb-route revb-views revb-fix revb-fix-src revb-fix-views revb-fix-checks revb-picture revb-checks revb-trial revb-correlation
 
 revb-src:
 	$(MAKE) --no-print-directory eco-src ECO_BUILD=$(REVB_BUILD) ECO_PATCHES="$(REVB_PATCHES)"
@@ -68,6 +68,28 @@ revb: revb-src
 
 revb-views: revb
 	$(MAKE) --no-print-directory views $(REVB_SETTINGS) VIEWS_DB=$(REVB_BUILD)/final VIEWS_DIR=$(REVB_BUILD)/views
+
+# The core-reset fix on revision B's closing layout (run 13): the register file's answer leaves the
+# core reset as on the block, and the memory test's result holds through it and is cleared by a
+# start, which takes new cells, so the change may place them.
+REVB_FIX_BUILD ?= build/$(DESIGN)_revb_fix
+REVB_FIX = FIX_BUILD=$(REVB_FIX_BUILD) FIX_START=$(REVB_BUILD)/final FIX_START_NETLIST=$(REVB_BUILD)/synth/$(DESIGN).v \
+  FIX_MODE=late FIX_PATCHES="$(REVB_PATCHES) revb/core_reset_rtl.patch $(filter-out eco/core_reset_rtl.patch,$(CORE_RESET_PATCHES)) \
+  revb/mbist_reset_bench.patch"
+
+revb-fix:
+	$(MAKE) --no-print-directory fix-layout $(REVB_FIX)
+
+revb-fix-src:
+	$(MAKE) --no-print-directory fix-src $(REVB_FIX)
+
+revb-fix-views:
+	$(MAKE) --no-print-directory views $(REVB_SETTINGS) VIEWS_DB=$(REVB_FIX_BUILD)/final VIEWS_DIR=$(REVB_FIX_BUILD)/views
+
+# the floorplan check on the placed revision B, and the own checks on its layout with the fix
+revb-fix-checks:
+	$(MAKE) --no-print-directory check $(REVB_CHECKS)
+	$(MAKE) --no-print-directory checks $(REVB_SETTINGS) $(call change_checks,$(REVB_FIX_BUILD),revb_fix)
 
 revb-picture: revb
 	$(MAKE) --no-print-directory $(REVB_BUILD)/final/$(DESIGN).png $(REVB_BUILD)/place/$(DESIGN).png $(REVB_SETTINGS)

@@ -1605,6 +1605,7 @@ def main():
     parser.add_argument("--proof-seconds", type=float, default=20.0, help="limit of each equivalence question")
     parser.add_argument("--mode", choices=("late", "metal"), default="late",
                         help="late: new cells where no spare is near; metal: the spare kinds only")
+    parser.add_argument("--leave", help="registers whose changed inputs another edit list maps (a regular expression)")
     parser.add_argument("-o", "--output", required=True, help="edit list")
     args = parser.parse_args()
 
@@ -1657,6 +1658,11 @@ def main():
         if old is None or literal_of(frozen_literals, old) != literal_of(patched_literals, net):
             changed[sink] = net
     removed_sinks = sorted(s for s in frozen_sinks if s not in patched_sinks)
+    if args.leave:
+        left = [sink for sink in changed if re.fullmatch(args.leave, sink[0])]
+        for sink in left:
+            del changed[sink]
+        print(f"eco_cones: {len(left)} changed register inputs left to another edit list")
 
     # synthesis restructures logic far from the change, so a sink whose two cones differ in form is
     # kept when z3 proves them equal
