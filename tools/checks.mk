@@ -41,6 +41,10 @@ endef
 # (taps, fill) carry no logic and have no Liberty view, so they are left out of the netlist copy.
 EQUIV_NETLIST ?= $(PLACE)/$(DESIGN).v
 EQUIV_STAGES ?= $(SYNTH)/stages
+# A change made on a routed layout keeps its register names, whose suffix tells the flop kind that
+# synthesis inferred. Where the change took registers out of a reset, the copy takes the names of
+# the sources' synthesis, without which eqcheck found no relation in 600 s on the core-reset fix.
+EQUIV_SYNTH ?= $(dir $(EQUIV_STAGES))$(DESIGN).v
 EQUIV_BUDGET_S ?= 600
 
 define equiv_run
@@ -52,6 +56,7 @@ define equiv_run
 
 	sed -e '1,/);/{/^ *scan_out,$$/d;s/ scan_out,//;}' -e 's/^\( *\)output \[15:0\] scan_out;$$/\1wire [15:0] scan_out;/' \
 	  -e '/^ [A-Za-z0-9_]* [^ ]* ();$$/d' $(EQUIV_NETLIST) > $(1)/in/netlist.v
+	$(PYTHON) scripts/register_names.py $(1)/in/netlist.v --synth $(EQUIV_SYNTH)
 	@test $$(grep -c '^ *wire \[15:0\] scan_out;$$' $(1)/in/netlist.v) = 1 && \
 	  test $$(sed -n '1,/);/p' $(1)/in/netlist.v | grep -c -w scan_out) = 0 || \
 	  { echo "equiv: scan_out was not taken off the netlist copy"; exit 1; }
