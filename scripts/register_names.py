@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Give a layout netlist's registers the names that synthesis of its sources gives them.
+"""Give a netlist's registers the names that they have in another netlist of the same design.
 
 Synthesis appends the inferred flop kind to a register's name ($_SDFFE_PP0P_ for a synchronous
-reset with an enable). A change made on a routed layout keeps the layout's names, so a register that
-the change took out of its reset keeps the old suffix while the new synthesis names it
-$_DFFE_PP_. The netlist is rewritten in place; a name whose stem is not unique on both sides, or
-whose new name is already taken, is left as it is.
+reset with an enable). A change made on a routed layout keeps the layout's names, so a register
+that the change took out of its reset keeps the old suffix in the layout while the new synthesis
+names it $_DFFE_PP_. Registers are matched by the name before the suffix; a stem that is not
+unique on both sides, or a name that is already taken, is left as it is.
 """
 
 import argparse
@@ -26,29 +26,30 @@ def registers(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("netlist", help="layout netlist, rewritten in place")
-    parser.add_argument("--synth", required=True, help="netlist of the sources' synthesis")
+    parser.add_argument("netlist", help="netlist whose registers are renamed")
+    parser.add_argument("--names", required=True, help="netlist whose register names are taken")
+    parser.add_argument("-o", "--output", help="where the renamed netlist goes; the netlist itself if left out")
     args = parser.parse_args()
 
-    with open(args.synth) as handle:
-        synthesized = registers(handle.read())
+    with open(args.names) as handle:
+        wanted_names = registers(handle.read())
     with open(args.netlist) as handle:
         text = handle.read()
-    layout = registers(text)
-    taken = set(name for names in layout.values() for name in names)
+    present = registers(text)
+    taken = set(name for names in present.values() for name in names)
 
     renames = {}
-    for stem, names in layout.items():
-        wanted = synthesized.get(stem, set())
+    for stem, names in present.items():
+        wanted = wanted_names.get(stem, set())
         if len(names) != 1 or len(wanted) != 1:
             continue
         old, new = next(iter(names)), next(iter(wanted))
         if old != new and new not in taken:
             renames[old] = new
     text = ESCAPED.sub(lambda found: "\\" + renames.get(found.group(1), found.group(1)), text)
-    with open(args.netlist, "w") as handle:
+    with open(args.output or args.netlist, "w") as handle:
         handle.write(text)
-    print(f"register_names: {len(renames)} registers take their synthesized names")
+    print(f"register_names: {len(renames)} registers take the names of {args.names}")
 
 
 if __name__ == "__main__":
