@@ -56,7 +56,7 @@ define equiv_run
 
 	sed -e '1,/);/{/^ *scan_out,$$/d;s/ scan_out,//;}' -e 's/^\( *\)output \[15:0\] scan_out;$$/\1wire [15:0] scan_out;/' \
 	  -e '/^ [A-Za-z0-9_]* [^ ]* ();$$/d' $(EQUIV_NETLIST) > $(1)/in/netlist.v
-	$(PYTHON) scripts/register_names.py $(1)/in/netlist.v --synth $(EQUIV_SYNTH)
+	$(PYTHON) scripts/register_names.py $(1)/in/netlist.v --names $(EQUIV_SYNTH)
 	@test $$(grep -c '^ *wire \[15:0\] scan_out;$$' $(1)/in/netlist.v) = 1 && \
 	  test $$(sed -n '1,/);/p' $(1)/in/netlist.v | grep -c -w scan_out) = 0 || \
 	  { echo "equiv: scan_out was not taken off the netlist copy"; exit 1; }

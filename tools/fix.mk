@@ -32,7 +32,24 @@ fix-src:
 fix-layout:
 	$(MAKE) --no-print-directory eco-synth ECO_BUILD=$(FIX_BUILD) ECO_PATCHES="$(FIX_PATCHES)"
 	$(call need,$(FIX_START)/$(DESIGN).odb $(FIX_START)/$(DESIGN).v)
-	$(MAKE) --no-print-directory $(FIX_FINAL)/$(DESIGN).def $(FIX_FINAL)/$(DESIGN).gds $(FIX_FINAL)/$(DESIGN).png
+	$(MAKE) --no-print-directory $(FIX_FINAL)/$(DESIGN).def $(FIX_FINAL)/$(DESIGN).gds $(FIX_FINAL)/$(DESIGN).png \
+	  $(FIX_NAMES)/$(DESIGN).v
+
+# The synthesized netlist with the layout's register names, for sign-off's equivalence, which pairs
+# registers by name and took over 45 minutes without them. The layout keeps its names, because the
+# clock tree is frozen by its sinks' names.
+FIX_NAMES := $(FIX_BUILD)/names
+
+$(FIX_NAMES)/inputs.sha256: $(FIX_BUILD)/synth/$(DESIGN).v $(call stage_reads,fix_names,file) FORCE
+	$(call stage_hash,fix_names,$(FIX_START)/$(DESIGN).v)
+
+define fix_names_recipe
+	$(PYTHON) scripts/register_names.py $(FIX_BUILD)/synth/$(DESIGN).v --names $(FIX_START)/$(DESIGN).v -o $@.new
+	mv $@.new $@
+endef
+
+$(FIX_NAMES)/$(DESIGN).v: $(FIX_NAMES)/inputs.sha256
+	$(fix_names_recipe)
 
 fix:
 	$(MAKE) --no-print-directory fix-layout $(FIX_BASE)
