@@ -114,24 +114,26 @@ $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).def flow/stream.py
 # derivative at 32 read slots and of revision B, each on its layout with the core-reset fix, one run
 # at a time, each followed by the project's own checks on the same database. Every step runs, and
 # the target fails at the end if any of them failed. A release is checked with SIGNOFF_FLAGS=--release.
-# own checks on a layout that a change made from a signed-off one: $(call change_checks,BUILD,NAME)
+# own checks on a layout that a change made from a signed-off one: $(call change_checks,BUILD,NAME),
+# and the logs of earlier metal-only changes of it as a third argument
 change_checks = CHECKS=build/checks/$(2) CHECK_RTL_ROOT=$(1)/src EQUIV_NETLIST=$(1)/final/$(DESIGN).v \
+  EQUIV_SPARE_LOGS="$(3)" \
   EQUIV_STAGES=$(1)/synth/stages SCAN_NETLIST=$(1)/final/$(DESIGN).v GATES_DEF=$(1)/final/$(DESIGN).def \
   GATES_LOG=$(1)/final/eco.log SLVT_NETLISTS="$(1)/synth/$(DESIGN).v $(1)/final/$(DESIGN).def" \
   SKEW_DEF=$(1)/final/$(DESIGN).def
 FIX_CHECKS = $(call change_checks,build/$(DESIGN)_fix,fix)
 ECO_CHECKS = $(call change_checks,build/$(DESIGN)_eco_fix,eco_fix)
-METAL_CHECKS = $(call change_checks,build/$(DESIGN)_metal_fix,metal_fix)
+METAL_CHECKS = $(call change_checks,build/$(DESIGN)_metal_fix,metal_fix,build/$(DESIGN)_metal/final/eco.log)
 
 .PHONY: fix-checks eco-fix-checks metal-fix-checks
 fix-checks:
-	$(MAKE) --no-print-directory checks check $(FIX_CHECKS)
+	$(MAKE) --no-print-directory -k checks check $(FIX_CHECKS)
 
 eco-fix-checks:
-	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+	$(MAKE) --no-print-directory -k checks $(ECO_CHECKS)
 
 metal-fix-checks:
-	$(MAKE) --no-print-directory checks $(METAL_CHECKS)
+	$(MAKE) --no-print-directory -k checks $(METAL_CHECKS)
 
 signoff: final
 	@failed=""; \

@@ -79,7 +79,7 @@ r32-fix-views:
 # the floorplan check on the placed derivative, and the own checks on its layout with the fix
 r32-fix-checks:
 	$(MAKE) --no-print-directory check $(R32_CHECKS)
-	$(MAKE) --no-print-directory checks $(R32_SETTINGS) $(call change_checks,$(R32_FIX_BUILD),r32_fix)
+	$(MAKE) --no-print-directory -k checks $(R32_SETTINGS) $(call change_checks,$(R32_FIX_BUILD),r32_fix)
 
 r32-picture: r32
 	$(MAKE) --no-print-directory $(R32_BUILD)/final/$(DESIGN).png $(R32_BUILD)/place/$(DESIGN).png $(R32_SETTINGS)

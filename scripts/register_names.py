@@ -28,6 +28,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist", help="netlist whose registers are renamed")
     parser.add_argument("--names", required=True, help="netlist whose register names are taken")
+    parser.add_argument("--spares", nargs="*", default=[],
+                        help="logs of metal-only changes, whose lines say which spare flip-flop took which register")
     parser.add_argument("-o", "--output", help="where the renamed netlist goes; the netlist itself if left out")
     args = parser.parse_args()
 
@@ -47,6 +49,23 @@ def main():
         if old != new and new not in taken:
             renames[old] = new
     text = ESCAPED.sub(lambda found: "\\" + renames.get(found.group(1), found.group(1)), text)
+
+    # a spare flip-flop keeps its own name in the layout
+    taken_by = re.compile(r"^eco: (\S+) \(DFFHQN\) at .* takes (\S+), for register")
+    for log in args.spares:
+        with open(log) as handle:
+            for line in handle:
+                found = taken_by.match(line)
+                if not found:
+                    continue
+                spare, register = found.groups()
+                wanted = wanted_names.get(register.split("$", 1)[0], set())
+                if len(wanted) != 1:
+                    continue
+                new = next(iter(wanted))
+                text, count = re.subn(rf"(?<![\w\\$.]){re.escape(spare)}(?![\w$.\[])", lambda _: "\\" + new + " ", text)
+                if count:
+                    renames[spare] = new
     with open(args.output or args.netlist, "w") as handle:
         handle.write(text)
     print(f"register_names: {len(renames)} registers take the names of {args.names}")
