@@ -45,6 +45,9 @@ EQUIV_STAGES ?= $(SYNTH)/stages
 # synthesis inferred. Where the change took registers out of a reset, the copy takes the names of
 # the sources' synthesis, without which eqcheck found no relation in 600 s on the core-reset fix.
 EQUIV_SYNTH ?= $(dir $(EQUIV_STAGES))$(DESIGN).v
+# a spare flip-flop that a metal-only change took keeps its own name; the change's log says which
+# register it holds, and without that name eqcheck found no relation on the metal-only change's fix
+EQUIV_SPARE_LOGS ?=
 EQUIV_BUDGET_S ?= 600
 
 define equiv_run
@@ -56,7 +59,7 @@ define equiv_run
 
 	sed -e '1,/);/{/^ *scan_out,$$/d;s/ scan_out,//;}' -e 's/^\( *\)output \[15:0\] scan_out;$$/\1wire [15:0] scan_out;/' \
 	  -e '/^ [A-Za-z0-9_]* [^ ]* ();$$/d' $(EQUIV_NETLIST) > $(1)/in/netlist.v
-	$(PYTHON) scripts/register_names.py $(1)/in/netlist.v --names $(EQUIV_SYNTH)
+	$(PYTHON) scripts/register_names.py $(1)/in/netlist.v --names $(EQUIV_SYNTH) $(if $(EQUIV_SPARE_LOGS),--spares $(EQUIV_SPARE_LOGS))
 	@test $$(grep -c '^ *wire \[15:0\] scan_out;$$' $(1)/in/netlist.v) = 1 && \
 	  test $$(sed -n '1,/);/p' $(1)/in/netlist.v | grep -c -w scan_out) = 0 || \
 	  { echo "equiv: scan_out was not taken off the netlist copy"; exit 1; }
