@@ -79,7 +79,9 @@ r32-fix-views:
 # the floorplan check on the placed derivative, and the own checks on its layout with the fix
 r32-fix-checks:
 	$(MAKE) --no-print-directory check $(R32_CHECKS)
-	$(MAKE) --no-print-directory -k checks $(R32_SETTINGS) $(call change_checks,$(R32_FIX_BUILD),r32_fix)
+	$(MAKE) --no-print-directory -k checks $(R32_SETTINGS) $(call change_checks,$(R32_FIX_BUILD),r32_fix) \
+	  RTL_FILES="$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	  $(R32_FIX_BUILD)/src/design.json)"
 
 r32-picture: r32
 	$(MAKE) --no-print-directory $(R32_BUILD)/final/$(DESIGN).png $(R32_BUILD)/place/$(DESIGN).png $(R32_SETTINGS)

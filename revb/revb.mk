@@ -89,7 +89,9 @@ revb-fix-views:
 # the floorplan check on the placed revision B, and the own checks on its layout with the fix
 revb-fix-checks:
 	$(MAKE) --no-print-directory check $(REVB_CHECKS)
-	$(MAKE) --no-print-directory -k checks $(REVB_SETTINGS) $(call change_checks,$(REVB_FIX_BUILD),revb_fix)
+	$(MAKE) --no-print-directory -k checks $(REVB_SETTINGS) $(call change_checks,$(REVB_FIX_BUILD),revb_fix) \
+	  RTL_FILES="$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	  $(REVB_FIX_BUILD)/src/design.json)"
 
 revb-picture: revb
 	$(MAKE) --no-print-directory $(REVB_BUILD)/final/$(DESIGN).png $(REVB_BUILD)/place/$(DESIGN).png $(REVB_SETTINGS)
