@@ -169,6 +169,14 @@ The checker refuses a path through a symbolic link and inputs in its working
 folder, so it runs in the resolved ``build/checks/equiv`` with its inputs in
 ``in/``.
 
+On a layout that a change made from a signed-off one, the netlist copy first
+takes the register names of the sources' synthesis
+(``scripts/register_names.py``). Such a layout keeps its register names,
+whose suffix tells the flop kind that synthesis inferred, and a spare
+flip-flop keeps its own name, which the change's log ties to its register
+(``EQUIV_SPARE_LOGS``). Without the names the checker found no relation
+between the registers within the budget on the core-reset fix's layouts.
+
 Flow gates
 ----------
 

@@ -106,16 +106,16 @@ bumps comes on top and must stay within what is left of the 2% budget.
      - VSS
      - left of the 2% for the chip
      - run
-   * - metal-only change
+   * - metal-only change with the core-reset fix
      - 1.01%
      - 1.17%
      - 0.83%
-     - release 1.2's closing sign-off run of the metal-only change
-   * - derivative (32 slots)
+     - the fix's sign-off run of the metal-only change (runs/core_reset.rst)
+   * - derivative (32 slots) with the core-reset fix
      - 1.57%
      - 1.65%
      - 0.35%
-     - release 1.4's closing sign-off run of the derivative
+     - the fix's sign-off run of the derivative (runs/core_reset.rst)
 
 Scan is inserted in the layout: 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``, of 1,128 or 1,129 flops each, with a lockup latch where
@@ -232,6 +232,14 @@ of the late change's layout where it was. Each set holds
 ``manifest.txt`` with the size and SHA-256 of every view. Views of two sets
 must never be mixed, because the models, parasitics and netlist describe one
 layout.
+
+Every set is now written from its layout with the core-reset fix (Core-reset
+fix, below): ``make metal-fix-views`` writes the metal-only change's to
+``build/peafowl_smbd_metal_fix/views`` and ``make r32-fix-views`` the
+derivative's to ``build/peafowl_smbd_r32_fix/views`` (``make fix-views``,
+``make eco-fix-views`` and ``make revb-fix-views`` the others'). These two
+replace the sets named below whole. The fix changes metal alone, so the
+abstract and the pin table stay as they were.
 
 Release 1.3 adds a fourth set, the derivative at 32 read slots
 (``peafowl_smbd_r32``), which ``make r32-views`` writes to
@@ -652,6 +660,21 @@ no cell, fill or tap is added, removed, moved or resized, and the clock tree
 keeps its cells and sinks (runs/metal.rst). A driver that reads STATUS after
 each OPEN can now tell a refused one and retry after a CLOSE. Nothing else
 that the transport engine sees changes.
+
+Core-reset fix
+--------------
+
+A core reset that starts while a core-register transfer is answered now
+ends that transfer as a whole, with ERROR, or with OKAY and the value that
+the core answered (Peafowl-SMBD interface, Contention). Before, the register
+file could split its own state and go on to skip the next transfer's decode
+or run the transfer's command again after the reset. In revision B a core
+reset between a test's done and the register file's capture now reports the
+full result or aborted, never a failing test as passed. Nothing else that
+the transport engine or the host sees changes, and a NIC needs no rule on
+when it asserts ``core_rst_n``. Every configuration takes the fix as a
+change of its signed-off layout: the base, both changes and the derivative
+in their metal layers alone, revision B with new cells (runs/core_reset.rst).
 
 Revision B
 ----------

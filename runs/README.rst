@@ -407,6 +407,49 @@ cell area without taps.
      - --
      - --
      - 28 of 28 as predicted; the bad case misses its fault
+   * - base with the core-reset fix (`core-reset fix <core_reset.rst>`_)
+     - metal-only change of release 1.2's layout, SIGNOFF PASS
+     - +41.0 (sign-off)
+     - 0
+     - +13.6 (sign-off, FF)
+     - --
+     - DRC 0, LVS clean
+     - 11,788 cells, 21,437 macros; 2 spares joined
+   * - late change with the core-reset fix (`core-reset fix <core_reset.rst>`_)
+     - metal-only change of release 1.2's layout, SIGNOFF PASS
+     - +38.9 (sign-off)
+     - 0
+     - +12.7 (sign-off, FF)
+     - --
+     - DRC 0, LVS clean
+     - 11,865 cells, 21,437 macros; 2 spares joined
+   * - metal-only change with the core-reset fix (`core-reset fix
+       <core_reset.rst>`_)
+     - metal-only change of release 1.2's layout, SIGNOFF PASS
+     - +38.7 (sign-off)
+     - 0
+     - +12.7 (sign-off, FF)
+     - --
+     - DRC 0, LVS clean
+     - 11,865 cells, 21,437 macros; 2 spares joined
+   * - derivative with the core-reset fix (`core-reset fix
+       <core_reset.rst>`_)
+     - metal-only change of release 1.4's layout, SIGNOFF PASS
+     - +26.7 (sign-off)
+     - 0
+     - +13.1 (sign-off, FF)
+     - --
+     - DRC 0, LVS clean
+     - 13,217 cells, 21,437 macros; 5 spares joined
+   * - revision B with the core-reset fix (`core-reset fix
+       <core_reset.rst>`_)
+     - change of run 13, SIGNOFF PASS
+     - +41.0 (sign-off)
+     - 0
+     - +13.8 (sign-off, FF)
+     - --
+     - DRC 0, LVS clean
+     - 11,965 cells, 21,437 macros; 92 cells added
 
 Cell area counts standard cells, taps and end caps. The stand-in netlist is a
 scratch design with the real ports and macros and generated logic, used only
@@ -414,5 +457,5 @@ while the units were being written. It is not kept in the repository.
 
 ``signoff.csv`` holds the main figures of the closing runs of the block, of
 its late change, of the metal-only change, of the derivative and of revision
-B (run 13), written by the sign-off command's ``--record`` option; its
-later runs are held to them.
+B, each on its layout with the core-reset fix, written by the sign-off
+command's ``--record`` option; its later runs are held to them.

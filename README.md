@@ -25,7 +25,42 @@ the metal-only change's, `runs/r32_routed.png` the derivative's, and
 `runs/trial_routed.png` and `runs/trial_r32_routed.png` the trial top level
 with two copies of the metal-only change and of the derivative (below).
 
-**Status: release 1.5 in progress, its release check passed.** Revision B (`peafowl_smbd_revb`) is the
+**Status: release 1.6 in progress, the core-reset fix.** A core reset cleared
+the register file's answer to a core-register transfer (`acknowledge_tag`,
+`core_data`) while the fabric side, which reads it without a synchronizer,
+could still see the acknowledge, so the transfer's end could split between
+the `hclk` flops; in revision B it could also clear a failing memory test's
+result before the register file took it. The answer, and revision B's result,
+are now in no reset (doc/units.rst, Register file; runs/core_reset.rst), and
+every configuration takes the fix as a change of its signed-off layout: the
+base, the late change, the metal-only change (release 1.2) and the
+derivative (release 1.4) in their metal layers alone (`make fix`, `make
+eco-fix`, `make metal-fix`, `make r32-fix`: 3 to 5 reset pins tied, 6 or 7
+pins moved, 2 to 5 spares joined, no cell added, removed, resized or
+moved), revision B's run 13 with new cells (`make revb-fix`). The bench's
+`core_reset` run now drives a core reset at every `core_clk` offset across a
+transfer's acknowledge, and revision B's memory-test phase across a test's
+end; both fail on the old reset (`make core-reset-case`, `make
+mbist-reset-case`). Sign-off on the layouts that these targets build from
+commit 37e0813, each run with `--record`:
+
+| configuration | verdict | setup at SS | hold | power | IR drop VDD, VSS | mutants caught | own checks |
+|---|---|---|---|---|---|---|---|
+| base (`make fix`) | SIGNOFF PASS, 30 passed | +41.0 ps | +13.6 ps (FF) | 77.28 mW | 0.97%, 1.17% | 28 of 30, 18 of 20 | 67 passed, 0 failed |
+| late change (`make eco-fix`) | SIGNOFF PASS, 30 passed; changed instances 1.40% | +38.9 ps | +12.7 ps (FF) | 77.35 mW | 1.01%, 1.17% | 28 of 30, 18 of 20 | 43 passed, 0 failed |
+| metal-only change (`make metal-fix`) | SIGNOFF PASS, 30 passed | +38.7 ps | +12.7 ps (FF) | 77.35 mW | 1.01%, 1.17% | 28 of 30, 18 of 20 | 43 passed, 0 failed |
+| derivative (`make r32-fix`) | SIGNOFF PASS, 30 passed | +26.7 ps | +13.1 ps (FF) | 77.53 mW | 1.57%, 1.65% | 28 of 30, 18 of 20 | 67 passed, 0 failed |
+| revision B (`make revb-fix`) | SIGNOFF PASS, 30 passed | +41.0 ps | +13.8 ps (FF) | 78.45 mW | 1.17%, 1.20% | 27 of 30, 17 of 20 | 67 passed, 0 failed |
+
+The hand-off sets to take are now the metal-only change's and the
+derivative's with the fix (doc/integration.rst, Hand-off views). The release
+check, one `make signoff SIGNOFF_FLAGS=--release` from an empty `build/` on a
+fresh clone, was not run for the fix, so release 1.6 is not declared and the
+released set is still release 1.4's.
+
+![metal-only change with the core-reset fix, routed](runs/metal_fix_routed.png)
+
+**Release 1.5 in progress, its release check passed.** Revision B (`peafowl_smbd_revb`) is the
 block with both changes in its RTL, a memory test of its sixteen SRAMs run
 through AHB-Lite (three registers at 0x044 to 0x04C, March C- with a solid and
 a checkerboard background, 5,154 cycles for all sixteen), and the derivative's
@@ -261,14 +296,15 @@ left, each with its reason:
   tightest paths needs a spare flip-flop to re-time, which adds a cycle.
   Spare flip-flops are off the scan chains, so a change that uses one adds
   an untested register.
-- The metal-only mode has not mapped a constant (a group's tie cells) or a
-  new `core_clk` register, nor retried a router failure (DRT-1231), because
-  no change needed them. The late mode's branches for output ports, tie
-  cells and removed registers are still unexercised.
-- The refused-OPEN bench does not drive a core reset cycle by cycle after the
-  core has answered a CONN_CMD (design review M4), and cannot tell a
-  refusal seen in entry bit 66 alone from one in bit 65, because the RTL
-  never sets 66 without 65.
+- The metal-only mode has not mapped a new `core_clk` register, nor retried
+  a router failure (DRT-1231), because no change needed them; the
+  core-reset fix is the first to take a group's TIELO net and TIEHI spares.
+  The late mode's branches for output ports, tie cells and removed
+  registers are still unexercised.
+- The refused-OPEN bench cannot tell a refusal seen in entry bit 66 alone
+  from one in bit 65, because the RTL never sets 66 without 65. A core reset
+  across a CONN_CMD's acknowledge is now driven cycle by cycle by the
+  core-reset fix's answer case.
 - The timing models rest on typical-only SRAM views, and the three SPEF
   files hold nearly the same parasitics, because the kit has one set of
   extraction rules. Some `core_clk` input tables of the models read up to
@@ -317,11 +353,22 @@ left, each with its reason:
   project's own with the core ports idle, one seed, over the test's 5,150
   cycles; the macros' Liberty views have no access energy, so the figure
   is a lower bound; its IR drop was not computed. Storage beats do not count as traffic
-  that refuses a start; a core reset between done and the register file's
-  capture can tear the result (doc/interface.rst); the ports close one cycle
-  after a start is taken, before its acknowledge. Sign-off's mutants leave
+  that refuses a start; the ports close one cycle after a start is taken,
+  before its acknowledge. Sign-off's mutants leave
   six survivors on revision B (10, 15, 20, 96, 100, 106), none given a new
   test (runs/revb.rst, Sign-off).
+- The core-reset fix (runs/core_reset.rst): in a zero-delay run the answer
+  case shows the old fault only through the register file's assertion
+  `answer_held`, not as a torn transfer, and the gate-level runs carry no
+  assertion; it drives tag-1 transfers only, on seed 1, and finds the
+  acknowledge from the transfer's measured length, as the memory-test case
+  finds done from the test's. The fix's release check and a local run of
+  continuous integration were not made. The derivative's setup slack at SS
+  is +26.7 ps with the fix against +27.9 ps before. Sign-off compares each
+  fixed layout with its synthesis under the layout's register names, and
+  the own equivalence check renames its copy of the layout to the
+  synthesized names, because the fix keeps the layouts' names and neither
+  check found a relation without that.
 - Known weaknesses of the design, kept as they are: the 16-entry WRITE queue
   can hold a POST behind WRITEs waiting for read slots; more than 256
   rejected requests ahead of a stalled storage item, and rebinding a
@@ -361,27 +408,30 @@ TT and FF, worst optimism 3.4 ps and worst pessimism 21.5 ps, beyond the
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the flow's gates, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, the floorplan, X, SLVT and scan-shift checks, every own check on its bad input, the late change's, the metal-only change's and the derivative's patches with their benches, the metal-only mode's stop case and the derivative's starting utilization |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, the flow's gates, equivalence of the placed netlist with the RTL, sign-off's early check on the placed layout, the floorplan, X, SLVT and scan-shift checks, every own check on its bad input, the late change's, the metal-only change's, the derivative's and revision B's patches with the core-reset fix's and their benches, the metal-only mode's stop case, the derivative's starting utilization, the memory test's fault bench, and the fix's two bench cases on their bad inputs |
 | `make` | every stage to GDS, the floorplan check, the hand-off views, the late change, the metal-only change, the derivative and their views |
-| `make signoff` | the whole sign-off of the base, then of the late change, of the metal-only change and of the derivative, each followed by the project's own checks on its layout (`SIGNOFF_FLAGS=--release` for a release) |
-| `make views` | the hand-off views of the base (`make eco-views` for the late change's, `make metal-views` for the metal-only change's, `make r32-views` for the derivative's) |
+| `make signoff` | the whole sign-off of the base, then of the late change, of the metal-only change, of the derivative and of revision B, each on its layout with the core-reset fix and followed by the project's own checks on it (`SIGNOFF_FLAGS=--release` for a release) |
+| `make fix` | the core-reset fix on the signed-off base, in its metal layers (`make eco-fix`, `make metal-fix`, `make r32-fix` and `make revb-fix` on the others' layouts; `make fix-views` and the like for their hand-off views, `make fix-checks` and the like for their own checks) |
+| `make views` | the hand-off views of the base before the fix (`make eco-views` for the late change's, `make metal-views` for the metal-only change's, `make r32-views` for the derivative's) |
 | `make r32` | the derivative at 32 read slots: patched sources, synthesis and every stage to GDS in the block's floorplan with its slot array and grouped chains (`make r32-checks` for its own checks) |
 | `make r32-reading` | readings of a derivative layout: slot fields and gated trees, clock depth, the route stage's hold cells by endpoint and cause, the staging channel's gcells (`READING_BUILD`, `READING_OUT`) |
 | `make r16-array` | the slot array and grouped chains tried at 16 slots on the metal-only change's sources, through the route stage, in a build folder of its own |
 | `make long-workload` | the workload over 300,000 cycles at 16 and 32 read slots, seeds 1 to 10, outside CI and sign-off |
 | `make eco` | the late change on the signed-off base: patched sources, synthesis, cones, layout, share of changed instances |
 | `make metal` | the metal-only change on the late change's layout, mapped onto spares alone, and the check that no placed instance changed |
-| `make checks` | the project's own checks beside sign-off; `make check`, `make check-final` and `make check-eco-final` hold the floorplan and the spare array |
+| `make checks` | the project's own checks beside sign-off; `make check`, `make check-final` and `make check-eco-final` hold the floorplan and the spare array; `make core-reset-case`, `make mbist-reset-case` and `make unreset-case` show the fix's bench cases and its edit list's proof failing on a bad input |
 | `make trial` | the trial top level with two copies of the metal-only change's views, placed and routed (`make r32-trial` with the derivative's) |
 | `make correlation` | the trial timed with the copies as timing models and flat, path by path against the bar (`make r32-correlation` for the derivative's) |
 | `make model` | the Murphi models of the credit protocol (outside CI; needs the rumur package) |
 
 Sign-off is the machine's `signoff` command, configured in `signoff/` (the
-base, `_eco` for the late change, `_metal` for the metal-only change and
-`_r32` for the derivative); it
+base, `_eco` for the late change, `_metal` for the metal-only change,
+`_r32` for the derivative and `_revb` for revision B, each on its layout with
+the core-reset fix); it
 is a required tool. The synthesis, layout, simulation and equivalence tools,
 their versions, and which of them runs each step are listed in
-`tools/README.rst`. The late and metal-only changes also need z3. Build
+`tools/README.rst`. The late and metal-only changes and the core-reset fix
+also need z3. Build
 results go to `build/`, which each stage redoes only when its inputs or
 scripts, the values of the settings that it reads, or its recipe change.
 
@@ -404,4 +454,5 @@ scripts, the values of the settings that it reads, or its recipe change.
 | `runs/r32_reading.rst` | release 1.3's derivative read before any change: slot fields, clock depth, hold cells, staging channel |
 | `runs/r32_fix.rst` | release 1.4's derivative: the slot array and grouped chains, every try, the aims, sign-off, trial and correlation, and the same fix at 16 slots |
 | `runs/long_workload.rst` | the workload over a long window at 16 and 32 read slots |
+| `runs/core_reset.rst` | the core-reset fix: cause, RTL, the edit lists on the five layouts, the bench cases, equivalence and sign-off |
 | `runs/stage_hashes.rst` | what each stage's hash holds, and the runs that show which edits rerun which stages |
