@@ -52,11 +52,12 @@ commit 37e0813, each run with `--record`:
 | derivative (`make r32-fix`) | SIGNOFF PASS, 30 passed | +26.7 ps | +13.1 ps (FF) | 77.53 mW | 1.57%, 1.65% | 28 of 30, 18 of 20 | 67 passed, 0 failed |
 | revision B (`make revb-fix`) | SIGNOFF PASS, 30 passed | +41.0 ps | +13.8 ps (FF) | 78.45 mW | 1.17%, 1.20% | 27 of 30, 17 of 20 | 67 passed, 0 failed |
 
-The hand-off sets to take are now the metal-only change's and the
-derivative's with the fix (doc/integration.rst, Hand-off views). The release
+Release 1.6's hand-off sets are the metal-only change's and the
+derivative's with the fix (doc/integration.rst, Hand-off views). Its release
 check, one `make signoff SIGNOFF_FLAGS=--release` from an empty `build/` on a
-fresh clone, was not run for the fix, so release 1.6 is not declared and the
-released set is still release 1.4's.
+fresh clone, was not run, so release 1.6 is not declared and the released
+set is still release 1.4's. The Targets table below gives each layout's
+figures before the fix, which changes them only as the table above shows.
 
 ![metal-only change with the core-reset fix, routed](runs/metal_fix_routed.png)
 
