@@ -236,8 +236,9 @@ Not checked
 -----------
 
 - No release check (``make signoff SIGNOFF_FLAGS=--release`` from an empty
-  ``build/`` on a fresh clone) and no local run of continuous integration
-  were made for the fix.
+  ``build/`` on a fresh clone) was made for the fix. A local run of
+  continuous integration (scripts/ci.sh with an empty HOME, on a fresh clone
+  of commit 26d32c8) passed 33 steps, 0 failed, in 22.7 minutes.
 - The answer case sees the old fault in a zero-delay run only through
   ``answer_held``; no timing simulation shows a torn transfer, and the
   gate-level runs carry no assertion. It drives tag-1 transfers on seed 1
