@@ -686,6 +686,6 @@ changes. While a test runs the port is closed as in reset, and the core
 reset that must follow the test also resets the transport engine's
 interface logic for the port, as every core reset does. The port carries no
 work request during the test, so the transport has nothing of it to
-discard. Revision B's views are written from its own layout by ``make
-revb-views``. Their correlation against the flat trial top is in
-runs/revb.rst.
+discard. Revision B's views are written from its layout with the core-reset
+fix by ``make revb-fix-views``. Their correlation against the flat trial top
+was run on the views before the fix (runs/revb.rst).
